@@ -1,0 +1,89 @@
+export DESIGN_NAME = sw_cluster
+export DESIGN_NICKNAME = sw_cluster
+export PLATFORM = asap7
+
+CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CLUSTER_FLOW := $(CLUSTER_ROOT)/flow/sw_cluster
+
+export SDC_FILE = $(CLUSTER_ROOT)/constraints/sw_cluster.sdc
+export CLUSTER_SDC = $(SDC_FILE)
+export CLUSTER_SDC_MODE = layout
+export VERILOG_FILES = $(CLUSTER_ROOT)/build/sw_cluster/synth/sw_cluster.v
+
+# tile views
+TILE_VIEWS ?= $(CLUSTER_ROOT)/build/sw_tile/views
+export TILE_LEF ?= $(TILE_VIEWS)/sw_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/sw_tile_slow.lib
+TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/sw_tile_typical.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/sw_tile_fast.lib
+TILE_GDS ?= $(CLUSTER_ROOT)/build/sw_tile/results/asap7/sw_tile/base/6_final.gds
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
+export ADDITIONAL_GDS = $(TILE_GDS)
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+# Hold is repaired at the typical corner too, because the tile's insertion
+# delay and the cluster's tree scale apart between corners.
+export CORNERS = slow typical fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_LIB_TYPICAL)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+
+# The platform sets its own list after this file, so the override keeps ours.
+# DFFHQx4 has no scan twin, and the scan flops may be sized up once swapped in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+
+# floorplan
+# Four tile columns and two rows with channels between them, over the strip
+# that holds the edge adapters and the slave. The outline follows the tile.
+export CLUSTER_CHANNEL = 12
+export CLUSTER_STRIP = 60
+export CLUSTER_NORTH_MARGIN = 10
+export CLUSTER_SIDE_MARGIN = 4
+CLUSTER_OUTLINE := $(shell awk -v channel=$(CLUSTER_CHANNEL) -v strip=$(CLUSTER_STRIP) \
+  -v north=$(CLUSTER_NORTH_MARGIN) -v side=$(CLUSTER_SIDE_MARGIN) \
+  '$$1 == "SIZE" { printf "%.3f %.3f", 4 * $$2 + 3 * channel + 2 * side, strip + 2 * $$4 + channel + north; exit }' \
+  $(TILE_LEF) 2>/dev/null)
+# The rows stop four rows short of the north and south edges. Pins on M5 line
+# both edges, and a rail at the edge would get no vias up to M7 under them.
+CLUSTER_EDGE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(CLUSTER_OUTLINE)
+export CORE_AREA = 0 $(CLUSTER_EDGE_MARGIN) $(word 1,$(CLUSTER_OUTLINE)) $(shell awk -v height=$(word 2,$(CLUSTER_OUTLINE)) -v edge=$(CLUSTER_EDGE_MARGIN) 'BEGIN { printf "%.3f", height - edge }')
+export FOOTPRINT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
+export CLUSTER_PINS_TCL = $(CLUSTER_FLOW)/pins.tcl
+export CLUSTER_SOUTH_PINS = $(CLUSTER_ROOT)/build/sw_cluster/south_pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(CLUSTER_FLOW)/tapcell.tcl
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+
+# scan: the top's own chains are 128 to 139
+export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan.tcl
+export CLUSTER_FIRST_CHAIN = 128
+export CLUSTER_SCAN_CHAINS = 12
+export CLUSTER_SCAN_LENGTH = 600
+export CLUSTER_SCAN_SKIP = u_reset.u_sync.*
+
+# placement
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(CLUSTER_FLOW)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
+# Clusters of 30 sinks keep the tree shallow, so that less latency lies
+# outside the shared trunk and fewer hold buffers are needed at the tile ports.
+export CTS_ARGS = -max_skew 30 -distance_between_buffers 100 -sink_clustering_size 30
+export HOLD_SLACK_MARGIN = 40
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final.tcl

@@ -1,0 +1,9 @@
+# Row pieces under 14 um, in the channels and beside the outer columns, get no
+# tap. They are dropped here, so no cell can land there without one.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
