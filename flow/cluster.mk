@@ -32,12 +32,16 @@ $(CLUSTER_BUILD)/south_pins.tcl: $(CLUSTER_STAMPS)/pins
 	python3 scripts/pin_order.py --csv doc/pin_order.csv --tcl $@
 
 # synthesis
+# Before the tile has views, its instances stay black boxes without timing,
+# which suffices for the early constraint checks.
+CLUSTER_SYNTH_TILE_LIB = $(wildcard $(TILE_LIB_SLOW))
+
 $(CLUSTER_STAMPS)/synth: CLUSTER_FORCE
-	@$(STAMP) $@ $(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth_cluster.tcl $(TILE_LIB_SLOW)
+	@$(STAMP) $@ $(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth_cluster.tcl $(CLUSTER_SYNTH_TILE_LIB)
 
 $(CLUSTER_BUILD)/synth/sw_cluster.v: $(CLUSTER_STAMPS)/synth
 	mkdir -p $(@D)
-	$(call cluster_synthesis,$(@D),$(CLUSTER_BUILD)/synth.log,$(TILE_LIB_SLOW))
+	$(call cluster_synthesis,$(@D),$(CLUSTER_BUILD)/synth.log,$(CLUSTER_SYNTH_TILE_LIB))
 
 $(CLUSTER_STAMPS)/synth_db: $(CLUSTER_BUILD)/synth/sw_cluster.v CLUSTER_FORCE
 	@$(STAMP) $@ $< $(CLUSTER_SDC) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
@@ -48,7 +52,7 @@ $(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_STAMPS)/synth_db
 	cp $(CLUSTER_SDC) $(@D)/1_2_yosys.sdc
 	$(call cluster_flow,do-1_synth)
 
-cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
+cluster-synth: $(CLUSTER_BUILD)/synth/sw_cluster.v
 
 # floorplan, tiles, pins and power grid
 $(CLUSTER_STAMPS)/floorplan: $(CLUSTER_STAMPS)/synth_db $(CLUSTER_STAMPS)/pins CLUSTER_FORCE

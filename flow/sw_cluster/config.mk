@@ -80,7 +80,10 @@ export POST_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
 # Clusters of 30 sinks keep the tree shallow, so that less latency lies
 # outside the shared trunk and fewer hold buffers are needed at the tile ports.
 export CTS_ARGS = -max_skew 30 -distance_between_buffers 100 -sink_clustering_size 30
-export HOLD_SLACK_MARGIN = 40
+# Input delays count from the register nearest the mean clock arrival, which
+# sign-off picks again on the routed layout. The wide hold margin covers the
+# distance between its pick and the flow's.
+export HOLD_SLACK_MARGIN = 70
 export SETUP_SLACK_MARGIN = 0
 
 # routing
