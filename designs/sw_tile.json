@@ -42,18 +42,18 @@
     "inc": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=ahb",
-      "+test=backpressure",
+      "+test=workload",
+      "+test=routes",
       "+test=programs",
+      "+test=ahb",
+      "+test=backpressure +seed=1",
+      "+test=random",
       "+test=r1_read_latency",
       "+test=r2_tokens",
       "+test=r4_config_reset",
       "+test=r5_fabric_reset",
       "+test=r6_start_in_reset",
-      "+test=r7_bank_conflict",
-      "+test=random",
-      "+test=routes",
-      "+test=workload"
+      "+test=r7_bank_conflict"
     ],
     "data": [
       "tests/cases"

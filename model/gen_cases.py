@@ -28,6 +28,7 @@ class Script:
         self.labels = {}
         self.next_index = {}
         self.pass_size = None
+        self.marked = {}
 
     def emit(self, *words):
         self.lines.append(" ".join(str(word) for word in words))
@@ -151,6 +152,8 @@ class Script:
         self.emit("#", text)
 
     def hold(self, net, channel, ready):
+        self.model.hold(net, channel, ready)
+        self.expect()
         self.emit("hold", NETWORK_NAME[net], channel, int(ready))
 
     def drain(self, limit=4000):
@@ -160,7 +163,14 @@ class Script:
         self.emit("idle", cycles)
 
     def mark(self):
+        self.marked = {(net, channel): self.model.accepted(net, channel) for net in NETWORKS
+                       for channel in range(CHANNELS)}
         self.emit("mark")
+
+    def accepts(self, net, channel):
+        """Words taken at the ingress port since the last mark or reset release."""
+        count = self.model.accepted(net, channel) - self.marked[(net, channel)]
+        self.emit("accepts", NETWORK_NAME[net], channel, count)
 
     def edge(self, event, reference, offset):
         """Event happens offset edges after reference.
@@ -348,7 +358,80 @@ def case_routes(script):
             script.stream(net, channel, 24 + net, 12)
         script.drain(300)
         script.idle(20)
+
+        # the open output's counter is now 0, which holds back no other input of the tile
+        for net in NETWORKS:
+            blocked_source = SOUTH if tile < CHANNELS else OPPOSITE[into[-1][1]]
+            routes = script_routes(script, net)
+            held = ({(hop[0], hop[1]) for hop in routes}, {(hop[0], hop[2]) for hop in routes})
+            for other in (NORTH, EAST, SOUTH, WEST):
+                if other in (blocked_source, port) or not connected(cluster, tile, other):
+                    continue
+                found = path_through(cluster, tile, other, *held)
+                if found is None:
+                    continue
+                channel, hops = found
+                apply_hops(script, net, hops)
+                script.stream(net, channel, 26 + net, 6)
+                script.drain(300)
+                for hop_tile, output, _ in hops:
+                    script.route(hop_tile, net, output, None)
         reset_block(script, "rst_n", 4, [], (tile, REG_VECTOR_ROUTE + port, False, 0))
+    clear_routes(script)
+
+    # an input from an open edge never carries a word, whatever selects it
+    for tile, port in edges:
+        for net in NETWORKS:
+            onward, _ = shortest(cluster, (tile, port), lambda kind, where: kind == "egress", set(), set())
+            apply_hops(script, net, onward)
+        script.idle(40)
+        clear_routes(script)
+
+    # multicast of ingress 1 to egress 1 and, through tile 2, egress 2, with egress 2 held:
+    # once tile 1's east counter is 0 neither output takes the next word
+    for net in NETWORKS:
+        script.route(1, net, SOUTH, SOUTH)
+        script.route(1, net, EAST, SOUTH)
+        script.route(2, net, SOUTH, WEST)
+        script.hold(net, 2, False)
+    script.mark()
+    for net in NETWORKS:
+        script.stream(net, 1, 28 + net, 30)
+    script.idle(60)
+    for net in NETWORKS:
+        script.accepts(net, 1)
+        script.hold(net, 2, True)
+    script.drain(300)
+
+    # east output removed while the head waits behind a held egress 1, so the words
+    # already sent east still arrive and the rest leave south alone
+    for net in NETWORKS:
+        script.hold(net, 1, False)
+    for net in NETWORKS:
+        script.stream(net, 1, 28 + net, 30)
+    script.idle(60)
+    for net in NETWORKS:
+        script.route(1, net, EAST, None)
+    for net in NETWORKS:
+        script.hold(net, 1, True)
+    script.drain(300)
+
+    # east output added while the head waits; it starts with that word
+    for net in NETWORKS:
+        script.hold(net, 1, False)
+    for net in NETWORKS:
+        script.stream(net, 1, 28 + net, 30)
+    script.idle(60)
+    for net in NETWORKS:
+        script.route(1, net, EAST, SOUTH)
+    for net in NETWORKS:
+        script.hold(net, 1, True)
+    script.drain(300)
+
+    # the restored multicast at full rate
+    for net in NETWORKS:
+        script.stream(net, 1, 30 + net, 40)
+    script.drain(300)
     clear_routes(script)
 
 
@@ -416,6 +499,65 @@ def case_programs(script):
     script.write(3, REG_COMMAND, 0)
     script.idle(30)
     script.poll(3, REG_STATUS)
+
+    parked_writes(script)
+    pass_count_loops(script)
+
+
+def parked_writes(script):
+    """With reads paused and the fill count at 2, the write waits at the first address of
+    the region that is still to be read, with the next pass's first word at the macro's
+    data pins. Every bank of every tile takes that place once."""
+    script.pass_size = 4
+    clear_routes(script)
+    reset_block(script, "rst_n", 4, [], (0, REG_STATUS, False, 0))
+    for row in range(2):
+        clear_routes(script)
+        tiles = [channel if row == 0 else TILES - 1 - channel for channel in range(CHANNELS)]
+        for channel, tile in enumerate(tiles):
+            if row == 0:
+                buffered_uturn(script, tile)
+            else:
+                script.route(channel, VECTOR, NORTH, SOUTH)
+                script.route(tile, VECTOR, LOCAL, SOUTH)
+                script.route(tile, VECTOR, SOUTH, LOCAL)
+                script.route(channel, VECTOR, SOUTH, NORTH)
+            script.budget(tile, 0, 0)
+        for bank_number in range(4):
+            for tile in tiles:
+                base = (0x100 * bank_number + 0x010 + 4 * tile) & 0x3FF
+                script.program(tile, "write", linear(4, base=base, offset=0x200))
+                script.program(tile, "read", linear(4, base=base, offset=0x200))
+                script.control(tile, CONTROL_WRITE_RUN | CONTROL_FILL_ENABLE)
+            for channel in range(CHANNELS):
+                script.stream(VECTOR, channel, 40 + channel, 16)
+            script.idle(40)
+            for tile in tiles:
+                script.poll(tile, REG_STATUS)
+                script.control(tile, DOUBLE_BUFFERED)
+            script.drain(400)
+            for tile in tiles:
+                script.poll(tile, REG_STATUS)
+    clear_routes(script)
+    script.pass_size = None
+
+
+def pass_count_loops(script):
+    """Each tile reads one word and writes it back through its own switch until both pass
+    counts reach 0x8000, which every bit of the counters and their budget compare sees."""
+    passes = 0x8000
+    reset_block(script, "rst_n", 4, [], (0, REG_STATUS, False, 0))
+    for tile in range(TILES):
+        script.route(tile, VECTOR, LOCAL, LOCAL)
+        script.program(tile, "write", Program(base=0x010 + 4 * tile))
+        script.program(tile, "read", Program(base=0x010 + 4 * tile))
+        script.budget(tile, passes, passes)
+    script.emit("watchdog", 3 * passes + 20000)
+    for tile in range(TILES):
+        script.control(tile, RUN_ALL)
+    for tile in range(TILES):
+        script.poll(tile, REG_STATUS, tries=4 * passes // 15)
+    clear_routes(script)
 
 
 def case_ahb(script):
@@ -699,15 +841,28 @@ def case_tokens(script):
     clear_routes(script)
 
 
-def reset_block(script, pin, hold, streams, access):
-    """Reset in mid-traffic; the streams and the access start in the first cycle after the release."""
+def reset_block(script, pin, hold, streams, access, released=()):
+    """Reset in mid-traffic; the access starts in the first cycle after the release and the
+    streams once the adapters hold ready low. released lists the (net, channel) egress ports
+    whose ready is raised during the reset."""
     first, last = adapter_reset_edges(pin, 0, hold)
     tile, index, write, value = access
+
+    # words held at an egress port may still leave before the blocked edges, or be discarded
+    for net in NETWORKS:
+        for channel in range(CHANNELS):
+            held = script.model.held[net][channel]
+            if held:
+                script._expect_words(net, channel, list(held), None)
     script.emit("reset", pin, hold, first, last - hold)
     if pin == "rst_n":
         script.model.fabric_reset()
     else:
         script.model.config_reset()
+    script.marked = {(net, channel): script.model.accepted(net, channel) for net in NETWORKS
+                     for channel in range(CHANNELS)}
+    for net, channel in released:
+        script.hold(net, channel, True)
     response, data = script.model.ahb(register_address(tile, index), write, value)
     assert response == OKAY
     for net, channel, stream, count in streams:
@@ -715,6 +870,19 @@ def reset_block(script, pin, hold, streams, access):
     waits = AHB_OKAY_WAITS + (RESET_EXTRA_WAITS if pin == "hresetn" else 0)
     script.emit("release", "%08x" % register_address(tile, index), int(write), "%08x" % (value if write else data),
                 "%08x" % (0 if write else ALL_ONES), waits)
+
+
+def abandon_block(script, read, offset, access):
+    """hresetn for one cycle, offset edges after a read is accepted; the access is taken at the release."""
+    first, last = adapter_reset_edges("hresetn", 0, 1)
+    tile, index, write, value = access
+    script.model.config_reset()
+    script.marked = {}
+    response, data = script.model.ahb(register_address(tile, index), write, value)
+    assert response == OKAY
+    script.emit("abandon", "%08x" % register_address(*read), offset, first, last - 1,
+                "%08x" % register_address(tile, index), int(write), "%08x" % (value if write else data),
+                "%08x" % (0 if write else ALL_ONES), AHB_OKAY_WAITS)
 
 
 def case_config_reset(script):
@@ -756,6 +924,32 @@ def case_config_reset(script):
     configure()
     script.drain(1500)
 
+    # egress 0 held until the skid buffer is full, then hresetn for one cycle
+    for net in NETWORKS:
+        script.hold(net, 0, False)
+    script.mark()
+    for net in NETWORKS:
+        script.stream(net, 0, 20 + net, 30)
+    script.idle(60)
+    for net in NETWORKS:
+        script.accepts(net, 0)
+    streams = [(net, 0, 22 + net, 12) for net in NETWORKS]
+    reset_block(script, "hresetn", 1, streams, (0, REG_VECTOR_ROUTE + SOUTH, True, route_code(SOUTH)),
+                [(net, 0) for net in NETWORKS])
+    script.idle(30)
+    for net in NETWORKS:
+        script.accepts(net, 0)
+    configure()
+    script.drain(400)
+
+    # hresetn for one cycle while a read of tile 7 is on the ring; at an offset of 8 its
+    # ring word is leaving tile 7 in the cycle in which the next access is taken
+    for offset in (1, 7, 8, 9):
+        abandon_block(script, (7, REG_STATUS), offset, (7, REG_STATUS, False, 0))
+    abandon_block(script, (7, REG_BUDGET), 8, (5, REG_VECTOR_ROUTE + NORTH, True, route_code(WEST)))
+    script.read(5, REG_VECTOR_ROUTE + NORTH)
+    script.read(7, REG_BUDGET)
+
 
 def case_fabric_reset(script):
     double = Program(base=0x000, offset=0x100, stride0=1, count0=7)
@@ -793,6 +987,33 @@ def case_fabric_reset(script):
     reset_block(script, "rst_n", 9, streams, (0, REG_VECTOR_ROUTE + SOUTH, False, 0))
     script.drain(800)
     script.poll(0, REG_STATUS)
+
+    # egress 3 held until the skid buffer is full, then rst_n for one cycle
+    for net in NETWORKS:
+        script.hold(net, 3, False)
+    script.mark()
+    for net in NETWORKS:
+        script.stream(net, 3, 16 + net, 30)
+    script.idle(60)
+    for net in NETWORKS:
+        script.accepts(net, 3)
+    streams = [(net, channel, 18 + channel, 12) for net in NETWORKS for channel in (1, 3)]
+    reset_block(script, "rst_n", 1, streams, (3, REG_STATUS, False, 0), [(net, 3) for net in NETWORKS])
+    script.drain(400)
+
+    # the same with egress 3 released long after the reset, so the pin registers start empty
+    for net in NETWORKS:
+        script.hold(net, 3, False)
+    script.mark()
+    for net in NETWORKS:
+        script.stream(net, 3, 22 + net, 30)
+    script.idle(60)
+    reset_block(script, "rst_n", 1, [(net, 3, 24 + net, 20) for net in NETWORKS], (0, REG_STATUS, False, 0))
+    script.idle(60)
+    for net in NETWORKS:
+        script.accepts(net, 3)
+        script.hold(net, 3, True)
+    script.drain(400)
 
 
 def case_start_in_reset(script):
@@ -947,6 +1168,46 @@ def shortest(cluster, start, arrive, used_outputs, used_inputs):
             seen.add(state)
             queue.append((state, path))
     raise ValueError("no path from %s" % (start,))
+
+
+def script_routes(script, net):
+    """Every (tile, output, input) route the model holds on a network."""
+    return [(tile, output, state.routes[net][output] - 1) for tile, state in enumerate(script.model.tiles)
+            for output in PORTS if state.routes[net][output]]
+
+
+def path_through(cluster, tile, source, used_outputs, used_inputs):
+    """From the nearest ingress channel into the tile's given input and on to an egress channel,
+    using no output or input that a route already holds."""
+    from collections import deque
+    for channel in range(CHANNELS):
+        start = (channel, SOUTH)
+        if start in used_inputs:
+            continue
+        queue = deque([(start, [])])
+        seen = {start}
+        while queue:
+            (here, entry), hops = queue.popleft()
+            if (here, entry) == (tile, source):
+                taken = used_outputs | {(hop[0], hop[1]) for hop in hops}
+                try:
+                    onward, _ = shortest(cluster, (tile, source), lambda kind, where: kind == "egress", taken,
+                                         used_inputs | {(hop[0], hop[2]) for hop in hops})
+                except ValueError:
+                    break
+                return channel, hops + onward
+            for output in (NORTH, EAST, SOUTH, WEST):
+                if (here, output) in used_outputs or not connected(cluster, here, output):
+                    continue
+                kind, where = cluster.neighbor(here, output)
+                if kind != "tile":
+                    continue
+                state = (where, OPPOSITE[output])
+                if state in seen or state in used_inputs:
+                    continue
+                seen.add(state)
+                queue.append((state, hops + [(here, output, entry)]))
+    return None
 
 
 def used_by(hops):

@@ -93,6 +93,11 @@ def start_to_read_issue():
     return INGRESS_TO_INPUT_BUFFER + 1 + 1 + START_QUEUE_TO_COUNT + COUNT_TO_READ_ISSUE
 
 
+def egress_capacity(input_depth=INPUT_DEPTH):
+    """Words an egress adapter holds while its ready is low: the buffer, the skid and the pin register."""
+    return input_depth + 2
+
+
 def ingress_capacity(input_depth=INPUT_DEPTH):
     """Words an ingress port takes while its tile forwards none: the skid buffer and the tile's south input."""
     return SKID_DEPTH + input_depth
@@ -295,6 +300,8 @@ class Cluster:
         self.tiles = [Tile(number, input_depth) for number in range(TILES)]
         self.ingress = {net: [deque() for _ in range(CHANNELS)] for net in NETWORKS}
         self.egress = {net: [[] for _ in range(CHANNELS)] for net in NETWORKS}
+        self.held = {net: [None] * CHANNELS for net in NETWORKS}
+        self.taken = {net: [0] * CHANNELS for net in NETWORKS}
 
     # topology
 
@@ -342,6 +349,8 @@ class Cluster:
         for net in NETWORKS:
             for channel in range(CHANNELS):
                 self.ingress[net][channel].clear()
+                if self.held[net][channel] is not None:
+                    self.held[net][channel].clear()
 
     def config_reset(self):
         for tile in self.tiles:
@@ -352,6 +361,19 @@ class Cluster:
 
     def send(self, net, channel, words):
         self.ingress[net][channel].extend(words)
+
+    def hold(self, net, channel, ready):
+        """Egress ready held low, or released; held words wait in the egress adapter."""
+        held = self.held[net][channel]
+        if not ready and held is None:
+            self.held[net][channel] = deque()
+        elif ready and held is not None:
+            self.egress[net][channel].extend(held)
+            self.held[net][channel] = None
+
+    def accepted(self, net, channel):
+        """Words taken at an ingress port so far, the skid buffer's included."""
+        return self.taken[net][channel] + min(SKID_DEPTH, len(self.ingress[net][channel]))
 
     def take_egress(self):
         self.settle()
@@ -370,7 +392,8 @@ class Cluster:
         if kind == "tile":
             return self.tiles[where].room(net, OPPOSITE[port])
         if kind == "egress":
-            return True
+            held = self.held[net][where]
+            return held is None or len(held) < egress_capacity(self.input_depth)
         return owner.edge_credits[net][port] > 0
 
     def _deliver(self, tile, net, port, word):
@@ -382,7 +405,8 @@ class Cluster:
         if kind == "tile":
             self.tiles[where].inputs[net][OPPOSITE[port]].append(word)
         elif kind == "egress":
-            self.egress[net][where].append(word)
+            held = self.held[net][where]
+            (self.egress[net][where] if held is None else held).append(word)
         else:
             owner.edge_credits[net][port] -= 1
 
@@ -394,6 +418,7 @@ class Cluster:
                 tile = self.tiles[channel]
                 while pending and tile.room(net, SOUTH):
                     tile.inputs[net][SOUTH].append(pending.popleft())
+                    self.taken[net][channel] += 1
                     progress = True
         return progress
 

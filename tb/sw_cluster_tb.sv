@@ -146,6 +146,7 @@ module sw_cluster_tb;
 
   // failures, reported at the edge being sampled or else at the last edge
   int error_count = 0;
+  int edge_limit = 60000;
   string test_name = "";
   int sample_edge = -1;
 
@@ -260,6 +261,7 @@ module sw_cluster_tb;
 
   // egress checkers
   logic [127:0] expected [PORTS][$];
+  logic [127:0] late_expected [PORTS][$];
   int egress_log [PORTS][$];
   int egress_total [PORTS];
   logic egress_waiting [PORTS];
@@ -321,7 +323,13 @@ module sw_cluster_tb;
         egress_total[port]++;
         if (measuring && this_edge >= measure_first && this_edge <= measure_last)
           measured_egress[port]++;
-        if (expected[port].size() == 0)
+        // a word from before a short reset may still leave ahead of the blocked edges
+        if (this_edge < block_first && late_expected[port].size() > 0) begin
+          if ((egress_word(port) & width_mask(port)) !== late_expected[port][0])
+            fail($sformatf("egress %s last word before the reset expected %h seen %h", port_name(port),
+                           late_expected[port][0], egress_word(port) & width_mask(port)));
+          void'(late_expected[port].pop_front());
+        end else if (expected[port].size() == 0)
           fail($sformatf("egress %s unexpected word %h", port_name(port), egress_word(port) & width_mask(port)));
         else begin
           if ((egress_word(port) & width_mask(port)) !== expected[port][0])
@@ -494,8 +502,10 @@ module sw_cluster_tb;
   endtask
 
   // Reset in mid-traffic. The pin is held for hold edges; the lines up to the
-  // release line are run in the quarter before the release, so their words and
-  // the release line's access are on the pins in the first cycle after it.
+  // release line are run in the quarter before the release, so the release
+  // line's access is on the pins in the first cycle after it. Their words are
+  // offered from the release, or from the first blocked edge where that comes
+  // later (a short rst_n), and must be taken at the first edge after the block.
   task automatic reset_in_traffic(string pin, int hold, int first_offset, int last_offset);
     int assert_edge;
     int release_edge;
@@ -526,11 +536,11 @@ module sw_cluster_tb;
     wait_edge(release_edge - 1);
 
     for (int index = 0; index < PORTS; index++) begin
+      late_expected[index] = expected[index];
       expected[index].delete();
       ingress_queue[index].delete();
     end
     clear_logs();
-    ingress_poison = 1'b0;
     forever begin
       if (!next_line()) begin
         fail("script ends inside a reset");
@@ -546,9 +556,16 @@ module sw_cluster_tb;
     for (int index = 0; index < PORTS; index++)
       presented[index] = ingress_queue[index].size() > 0;
     void'($sscanf(line, "%s %h %d %h %h %d", keyword, address, write, data, mask, waits));
-    for (int index = 0; index < PORTS; index++)
-      first_accept[index] = accept_total[index];
+
+    // after a short rst_n the adapters take words for a few edges after the pin
+    // rises, and those are discarded, so poison is offered up to the block
     fork
+      begin
+        wait_edge(block_first - 1);
+        ingress_poison = 1'b0;
+        for (int index = 0; index < PORTS; index++)
+          first_accept[index] = accept_total[index];
+      end
       begin
         @(negedge clk);
         if (pin == "rst_n")
@@ -561,6 +578,8 @@ module sw_cluster_tb;
 
     // the words presented at the release go in as soon as the adapters leave reset
     wait_edge(block_last + 3);
+    for (int index = 0; index < PORTS; index++)
+      late_expected[index].delete();
     for (int index = 0; index < PORTS; index++) begin
       int taken;
       int first_edge;
@@ -576,6 +595,51 @@ module sw_cluster_tb;
         fail($sformatf("ingress %s took its first word after the release at edge %0d, expected %0d",
                        port_name(index), first_edge, block_last + 1));
     end
+  endtask
+
+  // One-cycle hresetn pulse offset edges after a read is accepted. The read is
+  // abandoned, and the access behind it waits in its address phase and is taken
+  // at the release edge, while the read's ring word may still be in the tiles.
+  task automatic abandon_read(logic [31:0] read_address, int offset, int first_offset, int last_offset,
+                              logic [31:0] address, logic write, logic [31:0] data, logic [31:0] mask, int waits);
+    int accept_edge;
+    int pulse_edge;
+    accept_edge = edge_count + 1;
+    pulse_edge = accept_edge + offset;
+    ahb_reset_first = pulse_edge + 1;
+    ahb_reset_last = pulse_edge + 1;
+    block_first = pulse_edge + first_offset;
+    block_last = pulse_edge + 1 + last_offset;
+
+    u_ahb.beat_trans[0] = 2'd2;
+    u_ahb.beat_addr[0] = read_address;
+    u_ahb.beat_size[0] = 3'd2;
+    u_ahb.beat_write[0] = 1'b0;
+    u_ahb.beat_wdata[0] = 32'b0;
+    u_ahb.beat_trans[1] = 2'd2;
+    u_ahb.beat_addr[1] = address;
+    u_ahb.beat_size[1] = 3'd2;
+    u_ahb.beat_write[1] = write;
+    u_ahb.beat_wdata[1] = data;
+    fork
+      u_ahb.run_burst(2, 3'd0);
+      begin
+        wait_edge(pulse_edge - 1);
+        @(negedge clk);
+        hresetn = 1'b0;
+        @(negedge clk);
+        hresetn = 1'b1;
+      end
+    join
+    align();
+
+    if (u_ahb.beat_accept[0] != accept_edge || u_ahb.beat_accept[1] != pulse_edge + 1)
+      fail($sformatf("read abandoned at %0d: accepts at edges %0d and %0d, planned %0d and %0d", offset,
+                     u_ahb.beat_accept[0], u_ahb.beat_accept[1], accept_edge, pulse_edge + 1));
+    if (u_ahb.beat_resp[1] !== 1'b0 || u_ahb.beat_waits[1] != waits || (u_ahb.beat_rdata[1] & mask) !== (data & mask))
+      fail($sformatf("AHB %s %h after a read abandoned at %0d: expected OKAY %0d waits data %h, seen %s %0d waits data %h",
+                     write ? "write" : "read", address, offset, waits, data & mask,
+                     u_ahb.beat_resp[1] ? "ERROR" : "OKAY", u_ahb.beat_waits[1], u_ahb.beat_rdata[1] & mask));
   endtask
 
   // Start command to one tile, accepted offset edges after the first edge that
@@ -833,6 +897,15 @@ module sw_cluster_tb;
           void'($sscanf(line, "%s %s %d %d %d", keyword, pin, hold, first_offset, last_offset));
           reset_in_traffic(pin, hold, first_offset, last_offset);
         end
+        "abandon": begin
+          void'($sscanf(line, "%s %h %d %d %d %h %d %h %h %d", keyword, data, offset, first_offset, last_offset,
+                        address, write, word, mask, waits));
+          abandon_read(data, offset, first_offset, last_offset, address, write[0], word[31:0], mask, waits);
+        end
+        "watchdog": begin
+          void'($sscanf(line, "%s %d", keyword, value));
+          edge_limit = edge_count + value;
+        end
         "start_sweep": begin
           void'($sscanf(line, "%s %d %d %d %d %d %d", keyword, tile, hold, offset, resp, waits, value));
           start_sweep(tile, hold, offset, resp[0], waits, value);
@@ -852,8 +925,6 @@ module sw_cluster_tb;
   endtask
 
   // watchdog
-  int edge_limit = 60000;
-
   initial begin
     void'($value$plusargs("edges=%d", edge_limit));
     wait (edge_count >= edge_limit);
@@ -875,10 +946,13 @@ module sw_cluster_tb;
       $finish;
     end
 
-    // both resets at once, held long enough for the synchronizer
+    // both resets at once, held long enough for the synchronizer; assertions are
+    // off until the reset has reached every register, for random start states
+    $assertoff;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (8) @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     hresetn = 1'b1;
     wait_cycles(6);
