@@ -6,12 +6,21 @@ include tools/cluster.mk
 include tools/sim.mk
 include flow/tile.mk
 include flow/cluster.mk
+include tools/scan.mk
+include tools/xcheck.mk
+include tools/flat_timing.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
 
-.PHONY: all model views signoff signoff-tile signoff-cluster own-checks ci ci-function ci-flow ci-early ci-floorplan
+ci-function-tile ci-function-cluster: | build
+
+build:
+	mkdir -p build
+
+.PHONY: ci-function-tile ci-function-cluster
+.PHONY: all model views signoff signoff-tile signoff-cluster own-checks check-floorplan check-targets check-negative ci ci-function ci-flow ci-early ci-floorplan
 
 all: tile-views cluster
 
@@ -27,13 +36,35 @@ signoff-cluster: cluster-gds
 
 signoff: signoff-tile signoff-cluster own-checks
 
+# the project's own checks of what sign-off does not measure
+check-floorplan: tile-place cluster-place
+	python3 scripts/check_floorplan.py --level sw_tile --def build/sw_tile/place.def --config flow/sw_tile/config.mk
+	python3 scripts/check_floorplan.py --level sw_cluster --def build/sw_cluster/place.def --config flow/sw_cluster/config.mk
+
+check-targets: tile-final cluster-final
+	mkdir -p build/checks
+	python3 scripts/check_targets.py --tile-def build/sw_tile/final.def --cluster-def build/sw_cluster/final.def --summary build/checks/targets.rst
+
+check-negative:
+	python3 tests/check_floorplan_negative.py
+	python3 tests/check_targets_negative.py
+	python3 tests/scan_shift_negative.py
+	python3 tests/xcheck_negative.py
+	python3 tests/flat_timing_negative.py
+
+own-checks: check-floorplan check-targets scan xcheck flat-timing
+
 # continuous integration: function, the tile flow to global placement with
 # its equivalence check, early constraint checks, and the floorplan rules
 ci: ci-function ci-flow ci-early ci-floorplan
 
-ci-function:
-	$(SIGNOFF) run signoff/sw_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
-	$(SIGNOFF) run signoff/sw_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/cluster_function
+ci-function: ci-function-tile ci-function-cluster
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/sw_tile.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+
+ci-function-cluster:
+	$(SIGNOFF) run signoff/sw_cluster.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/cluster_function
 
 ci-flow: tile-place tile-equivalence
 
@@ -43,3 +74,4 @@ ci-early: tile-place cluster-synth
 
 ci-floorplan: tile-place
 	python3 scripts/check_floorplan.py --level sw_tile --def build/sw_tile/place.def --config flow/sw_tile/config.mk
+	python3 tests/check_floorplan_negative.py sw_tile

@@ -93,8 +93,10 @@ def cluster_cases(source):
 
 
 def main():
+    levels = sys.argv[1:] or list(LEVELS)
     results = [judge("sw_tile missing DEF", command("sw_tile", os.path.join(OUT, "missing.def")), "inputs")]
-    for level, (source, _) in LEVELS.items():
+    for level in levels:
+        source = LEVELS[level][0]
         if not os.path.isfile(source):
             print(f"BAD  {level}: no placed DEF {source}")
             results.append(False)
