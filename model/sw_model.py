@@ -1,6 +1,18 @@
+import re
 from collections import deque
+from pathlib import Path
 
-INPUT_DEPTH = 4
+
+def package_depth():
+    # the buffer depth is the RTL's, so that the cases follow the package
+    package = Path(__file__).resolve().parent.parent / "rtl" / "common" / "sw_pkg.sv"
+    match = re.search(r"localparam int INPUT_DEPTH = (\d+);", package.read_text())
+    if match is None:
+        raise SystemExit(f"no INPUT_DEPTH in {package}")
+    return int(match.group(1))
+
+
+INPUT_DEPTH = package_depth()
 LOCAL_DEPTH = 8
 SKID_DEPTH = 2
 TILES = 8

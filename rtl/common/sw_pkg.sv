@@ -5,7 +5,7 @@ package sw_pkg;
   localparam int SCALAR_WIDTH = 32;
 
   // buffer depths
-  localparam int INPUT_DEPTH = 4;
+  localparam int INPUT_DEPTH = 5;
   localparam int LOCAL_DEPTH = 8;
 
   // cluster shape
