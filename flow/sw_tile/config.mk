@@ -45,6 +45,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
