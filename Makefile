@@ -66,7 +66,7 @@ ci-function-tile:
 ci-function-cluster:
 	$(SIGNOFF) run signoff/sw_cluster.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/cluster_function
 
-ci-flow: tile-place tile-equivalence
+ci-flow: tile-place tile-place-checks tile-place-equivalence
 
 ci-early: tile-place cluster-synth
 	$(SIGNOFF) run signoff/sw_tile.toml --early build/sw_tile/place.def --out $(CI_OUT)/tile_early

@@ -83,7 +83,7 @@ CLUSTER_EQUIV_LIBS := $(foreach vt,RVT LVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/
 
 $(CLUSTER_EQUIV)/equiv.log: $(CLUSTER_RESULTS)/3_place.odb tools/cluster_equiv.yaml
 	mkdir -p $(@D)/in
-	LAYOUT_DB=$< LAYOUT_NETLIST=$(@D)/in/net.v $(call cluster_script,flow/sw_cluster/write_netlist.tcl,$(@D)/netlist.log)
+	LAYOUT_DB=$< LAYOUT_NETLIST=$(@D)/in/net.v $(call cluster_script,flow/common/write_netlist.tcl,$(@D)/netlist.log)
 	$(call cluster_equivalence,$(@D),$(CLUSTER_EQUIV_LIBS))
 
 cluster-equiv: $(CLUSTER_EQUIV)/equiv.log

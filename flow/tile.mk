@@ -121,3 +121,30 @@ tile-reports: $(foreach stage,place cts final,$(foreach mode,func shift,$(TILE_B
 	$(TILE_BUILD)/place.png
 
 FORCE:
+
+# placement gate for CI: constraints that match nothing or leave an endpoint
+# free, illegal macros and unconnected supplies fail the flow
+$(TILE_BUILD)/place_checks_%.log: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/place_checks.tcl
+	SIGNOFF_MODE=$* LAYOUT_DB=$< CHECK_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBERTY="" \
+		MACRO_ORIENTATIONS="R0 MY" $(call layout_script,flow/common/place_checks.tcl,$@.tmp) || (grep -v '^\[INFO' $@.tmp | tail -n 20; exit 1)
+	@if grep -i 'not found\|matches nothing\|no objects\|STA-.*ignored' $@.tmp; then echo "constraints of mode $* name objects that do not exist"; exit 1; fi
+	mv $@.tmp $@
+
+tile-place-checks: $(TILE_BUILD)/place_checks_func.log $(TILE_BUILD)/place_checks_shift.log
+
+# equivalence of the placed netlist, scan chains included, with the RTL
+$(TILE_BUILD)/place_equivalence.ok: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/synth/sw_tile.v
+	mkdir -p $(TILE_BUILD)/place_netlist
+	LAYOUT_DB=$< LAYOUT_NETLIST=$(TILE_BUILD)/place_netlist/sw_tile.v \
+		$(call layout_script,flow/common/write_netlist.tcl,$(TILE_BUILD)/place_netlist/write.log)
+	$(call equivalence_check,$(realpath build)/sw_tile/place_equivalence,sw_tile,$(TILE_BUILD)/place_netlist/sw_tile.v,$(TILE_BUILD)/synth/stages,$(TILE_PLACE_LIBS),$(TILE_RTL))
+	touch $@
+
+tile-place-equivalence: $(TILE_BUILD)/place_equivalence.ok
+
+.PHONY: tile-place-checks tile-place-equivalence
+
+# placement repair may use SLVT as well
+TILE_PLACE_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib

@@ -153,3 +153,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   add_buffer $block $buffer_master scan_out_buffer_$chain [[lindex $order end] getLocation] $previous $output_net
   utl::info FLW 923 "chain $chain: [llength $order] flops"
 }
+
+# the port buffers join the supply nets that the grid made
+global_connect
