@@ -162,8 +162,9 @@ A link therefore needs four entries to carry one word in every cycle. With
 ``INPUT_DEPTH`` at 3 the sender spends its three credits at E, E+1 and E+2 and
 waits for the first one to return at E+4, so a hop carries three words in four
 cycles. That misses the requirement that every configured output moves one
-vector per cycle, so only 4 (the planned value) and 5 are usable. The RTL works
-for both. The local vector input has 8 entries because the tensor buffer's read
+vector per cycle, so only 4 and 5 are usable. The RTL works for both, and the
+design uses 5, the depth whose first synthesis came nearest the planned tile
+size (see Tile). The local vector input has 8 entries because the tensor buffer's read
 pipeline adds two cycles to its credit loop (see below).
 
 An output toward an unconnected cluster edge must stay unconfigured. Its credit
@@ -350,7 +351,16 @@ M4. Each bank is a 2 x 2 group of 33.4 x 43.2 um made of two columns back to
 back. The west column is placed R0 with its pins facing west and the east
 column MY with its pins facing east, so every pin faces a logic channel and
 only R0 and MY are used. Within a column the two deep halves are stacked, so a
-column holds one 64-bit slice of both halves.
+column holds one 64-bit slice of both halves. The two macros of a column are
+placed 2.16 um apart, because with the macros abutting the router left M4
+violations at the first pin of the upper macro. A group is therefore
+33.44 x 45.36 um.
+
+The first synthesis of the tile gave 21,896 cells at ``INPUT_DEPTH`` 4 and
+23,775 cells at 5. The planned 26,000 cells is nearer the second, so the
+buffers hold five entries, and the planned size is corrected to about 24,000
+cells from synthesis. Placement repair, the clock tree and hold buffers add
+to it, and the routed count is given in the README with its run.
 
 The core is set from cells and macros at 46% utilization. At 26,000 cells the
 cells take about 4,000 um2, and the 16 macros take 16 x 361 = 5,780 um2. The
@@ -420,8 +430,11 @@ port, whose pins are gathered over the tile's central channel. The adapters,
 the AHB slave, the ring head and tail and the reset control take about
 2,200 um2 of cells, about 7 um of rows along the strip at half density.
 Together this is about 50 um, so the 60 um strip has some room. Tile column k
-sits over ingress and egress adapter k. The AHB slave, ring head and tail and
-reset control sit in the strip under the middle vertical channel.
+sits over ingress and egress adapter k. The reset control sits in the strip.
+The AHB slave with the ring head and tail is left to the placer, which puts it
+in the north margin next to the AHB pins. That keeps the AHB-Lite paths,
+which have 380 ps and 420 ps, short, and moves the long wires onto the ring
+head toward tile 0, a registered hop with a full cycle.
 
 The north margin (10 um) holds the input buffers and the first repeaters of
 the north pins. AHB-Lite, scan, the clock and both resets enter on the north
@@ -567,7 +580,11 @@ The tile's port budgets are the project's own. A tile output must be valid
 pin to its register. Between two tiles this leaves the top
 1000 - 250 - 300 - 30 - 40 = 380 ps for the wire across the channel and the
 skew between the two tile trees. Ring hops and the links from the adapters to
-the tiles use the same split. The read cycle figures rest on the typical-only
+the tiles use the same split. For hold the split is 25 ps: a tile output must
+not change until 25 ps after the clock at its pin, and a tile input counts on
+that. Without the split, hold repair put about three buffers in front of every
+input register and cost the input paths over 100 ps of setup. The flat timing
+across both levels checks the sum on every link. The read cycle figures rest on the typical-only
 macro Liberty and are estimates. Long paths are fixed in the RTL before the
 floorplan is tuned.
 
