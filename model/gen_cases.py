@@ -1064,6 +1064,71 @@ def case_bank_conflict(script):
     script.stream(VECTOR, 1, 2, 4 * 30)
     script.drain(2000)
 
+    bank_halves(script)
+    pass_count_steps(script)
+
+
+def bank_halves(script):
+    """Tile 0 reads banks 0 and 1 while it writes the other deep half of banks 2 and 3,
+    and reads banks 2 and 3 later in the same pass, so a read that also selected the
+    written bank shows as a wrong word. Then every row of bank 1's lower half, and both
+    halves of tile 7's bank 3 in turn, are written with their own words and read back."""
+    script.pace(0, 0)
+    clear_routes(script)
+    reset_block(script, "rst_n", 4, [], (0, REG_STATUS, False, 0))
+    buffered_uturn(script, 0)
+
+    # writes run two banks ahead of the reads, in the other deep half
+    script.pass_size = 64
+    rows = dict(stride0=1, count0=15, stride1=0x100, count1=3)
+    script.program(0, "write", Program(base=0x200, offset=0x080, **rows))
+    script.program(0, "read", Program(base=0x000, offset=0x080, **rows))
+    script.control(0, DOUBLE_BUFFERED)
+    script.stream(VECTOR, 0, 5, 64 * 4)
+    script.drain(1200)
+    script.poll(0, REG_STATUS)
+
+    # one pass over all 128 rows of bank 1's lower half, stepped by the outer counter
+    script.pass_size = None
+    rows = Program(base=0x100, offset=0x200, stride2=1, count2=127)
+    script.program(0, "write", rows)
+    script.program(0, "read", rows)
+    script.stream(VECTOR, 0, 6, 128 * 2)
+    script.drain(1200)
+    script.poll(0, REG_STATUS)
+
+    # tile 7 through tile 0, lower rows of bank 3 and then the upper ones
+    clear_routes(script)
+    script.route(0, VECTOR, NORTH, SOUTH)
+    script.route(7, VECTOR, LOCAL, SOUTH)
+    script.route(7, VECTOR, SOUTH, LOCAL)
+    script.route(0, VECTOR, SOUTH, NORTH)
+    rows = Program(base=0x300, offset=0x040, stride0=1, count0=15, stride1=0x080, count1=1)
+    script.program(7, "write", rows)
+    script.program(7, "read", rows)
+    script.control(7, DOUBLE_BUFFERED)
+    script.stream(VECTOR, 0, 7, 32 * 2)
+    script.drain(800)
+    script.poll(7, REG_STATUS)
+    clear_routes(script)
+
+
+def pass_count_steps(script):
+    """Tile 0 loops two words through its own switch for 0x1004 passes. Each pass steps
+    the outer counter, so bit 12 of both pass counts is set while it steps."""
+    passes = 0x1004
+    reset_block(script, "rst_n", 4, [], (0, REG_STATUS, False, 0))
+    script.route(0, VECTOR, LOCAL, LOCAL)
+    steps = Program(base=0x000, stride2=1, count2=1)
+    script.program(0, "write", steps)
+    script.program(0, "read", steps)
+    script.budget(0, passes, passes)
+    script.emit("watchdog", 6 * passes + 20000)
+    script.control(0, RUN_ALL)
+    script.poll(0, REG_STATUS, tries=8 * passes // 15)
+    clear_routes(script)
+    script.budget(0, 0, 0)
+
 
 def connected(cluster, tile, port):
     if port == LOCAL:
