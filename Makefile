@@ -9,6 +9,7 @@ include flow/cluster.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/flat_timing.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff

@@ -67,11 +67,20 @@ foreach side {north east south west} {
   set_output_delay {*}$outside -min -$hold_split $link_outputs
 }
 
-# configuration ring, resets and tile number
-set ring_inputs [get_ports {config_in_* rst_n config_rst_n tile_id*}]
-set ring_outputs [get_ports config_out_*]
-set_input_delay {*}$outside -max $input_budget $ring_inputs
+# A ring word is compared, decoded and muxed onto config_out_data in the cycle
+# it arrives, about 235 ps at the slow corner after the port buffer. A ring
+# hop is one tile pitch in a channel, far shorter than a mesh budget allows
+# for, so the ring inputs get 400 ps of the cycle and the wire 320 ps.
+set ring_input_budget 600
+set ring_inputs [get_ports config_in_*]
+set_input_delay {*}$outside -max $ring_input_budget $ring_inputs
 set_input_delay {*}$outside -min $hold_split $ring_inputs
+
+# configuration ring outputs, resets and tile number
+set static_inputs [get_ports {rst_n config_rst_n tile_id*}]
+set ring_outputs [get_ports config_out_*]
+set_input_delay {*}$outside -max $input_budget $static_inputs
+set_input_delay {*}$outside -min $hold_split $static_inputs
 set_output_delay {*}$outside -max $output_budget $ring_outputs
 set_output_delay {*}$outside -min -$hold_split $ring_outputs
 
@@ -79,7 +88,12 @@ set_output_delay {*}$outside -min -$hold_split $ring_outputs
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max 4000 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# The top's scan wires into a tile are short, and flat timing at the fast
+# corner missed hold by up to 6 ps at the first flop of two chains. The tile
+# therefore holds its scan inputs 20 ps longer than the budget asks.
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 

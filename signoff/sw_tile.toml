@@ -26,8 +26,14 @@ load_ff = 10
 # The tile's share of each mesh link and ring hop, kept at the same figures
 # while the clock is slowed for shift. Outputs hold their value 25 ps past the
 # mean clock arrival, and inputs count on it.
+# A ring hop is one tile pitch, so the ring inputs take 400 ps of the cycle.
 [[timing.port]]
-name = ["north_*", "east_*", "south_*", "west_*", "config_*", "rst_n", "config_rst_n", "tile_id*"]
+name = ["config_in_*"]
+modes = ["func", "shift"]
+input_ns = [0.025, 0.60]
+
+[[timing.port]]
+name = ["north_*", "east_*", "south_*", "west_*", "config_out_*", "rst_n", "config_rst_n", "tile_id*"]
 modes = ["func", "shift"]
 input_ns = [0.025, 0.70]
 output_ns = [0.0, 0.75]

@@ -3,8 +3,7 @@ set view_dir $::env(VIEW_DIR)
 set platform $::env(PLATFORM_DIR)
 set block [ord::get_db_block]
 
-# A constraint set by mode takes the whole SDC, drivers included. The timing
-# views below leave the drivers out.
+# constraint sets by mode are written against the slow libraries
 if {[info exists ::env(VIEW_MODE)]} {
   set corner slow
 } else {
@@ -40,9 +39,19 @@ foreach name [lsort -unique $blocks] {
   read_liberty $view
 }
 
+# A tie net named after a port would read in the SPEF as the port's own net,
+# and the netlist would rename it alone. Such nets are renamed here, before any
+# view is written.
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename net_[regsub -all {\W} [$net getName] _]
+  }
+}
+
 set ::clock_tree_built 1
 
-# constraint set of one mode
+# constraint set of one mode, drivers included
 if {[info exists ::env(VIEW_MODE)]} {
   set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
   read_sdc $::env(CLUSTER_SDC)
@@ -50,8 +59,9 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# Write_timing_model counts an input's driving cell into every arc, the
-# clock's too, so the drivers are taken out of a copy of the func constraints.
+# The timing model would count an input's driving cell into every arc, the
+# clock's too, so it is written from a copy of the func constraints without
+# the drivers.
 set ::env(SIGNOFF_MODE) func
 set source [open $::env(CLUSTER_SDC)]
 set lines [split [read $source] \n]
