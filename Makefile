@@ -21,6 +21,7 @@ build:
 	mkdir -p build
 
 .PHONY: ci-function-tile ci-function-cluster
+.PHONY: layout-picture
 .PHONY: all model views signoff signoff-tile signoff-cluster own-checks check-floorplan check-targets check-negative ci ci-function ci-flow ci-early ci-floorplan
 
 all: tile-views cluster
@@ -54,6 +55,11 @@ check-negative:
 	python3 tests/flat_timing_negative.py
 
 own-checks: check-floorplan check-targets scan xcheck flat-timing
+
+# the README's picture of the routed cluster, 0.6 um a pixel
+layout-picture: cluster-final
+	LAYOUT_DEF=build/sw_cluster/final.def LAYOUT_PICTURE=doc/layout.png TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+		PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -exit flow/sw_cluster/picture.tcl > build/layout_picture.log 2>&1
 
 # continuous integration: function, the tile flow to global placement with
 # its equivalence check, early constraint checks, and the floorplan rules
