@@ -10,7 +10,7 @@ cluster_synthesis = CLUSTER_RTL="$(CLUSTER_RTL)" CLUSTER_SDC=$(CLUSTER_SDC) TILE
 	$(SYNTHESIS_EXE) --run-record $(1)/run.json tools/synth_cluster.tcl $(1) > $(2) 2>&1
 
 # flow stages: $(call cluster_flow,TARGETS)
-cluster_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+cluster_flow = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(CLUSTER_CONFIG)) WORK_HOME=$(abspath $(CLUSTER_BUILD)) \
 	TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) \
 	TILE_LIB_TYPICAL=$(abspath $(TILE_LIB_TYPICAL)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) TILE_GDS=$(abspath $(TILE_GDS)) \

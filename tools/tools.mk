@@ -12,7 +12,7 @@ synthesize_tile = TILE_RTL="$(TILE_RTL)" TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLA
 	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS_EXE) --run-record $(1)/run.json tools/synth_tile.tcl $(1) > $(2) 2>&1
 
 # flow stages: $(call layout_flow,CONFIG,WORK_HOME,TARGETS)
-layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+layout_flow = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) $(3)
 
