@@ -68,11 +68,11 @@ ci: ci-function ci-flow ci-early ci-floorplan
 ci-function: ci-function-tile ci-function-cluster
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/sw_tile.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/sw_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 
 # The two benches are one source, and their builds must not run side by side.
 ci-function-cluster: | ci-function-tile
-	$(SIGNOFF) run signoff/sw_cluster.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/cluster_function
+	$(SIGNOFF) run signoff/sw_cluster.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cluster_function
 
 ci-flow: tile-place tile-place-checks tile-place-equivalence
 

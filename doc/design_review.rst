@@ -27,9 +27,10 @@ covers it passes on the design.
      - The macro's own input register is the address register, driven from
        the generator through the issue logic. A read reaches the local input
        in 3 cycles.
-     - testbench ``+test=r1_latency`` on the rebanked RTL, read cycle slack at
+     - testbench ``+test=r1_read_latency`` on the rebanked RTL, read cycle slack at
        SS in the bank map
-     - open
+     - closed: the run passes in the tile's sign-off bench at commit 8b18142, and the bank map gives 545 to
+       558 ps of read cycle slack at SS (estimate)
    * - R2
      - Completion tokens were always sent, so with no scalar route draining
        them the fifth write pass of a double-buffered stream stopped the
@@ -40,7 +41,7 @@ covers it passes on the design.
        with them on the next write pass waits until the token is sent. Start
        tokens add to a saturating pending-start count.
      - testbench ``+test=r2_tokens``
-     - open
+     - closed: the run passes in the tile's sign-off bench at commit 8b18142
    * - R3
      - With all tiles R0 and the ring running east on the south row and west
        on the north row, a ring hop was 172 to 332 um long, and the tile
@@ -52,7 +53,9 @@ covers it passes on the design.
        of 250 ps out and 300 ps in.
      - flat timing script across both levels, with every ring hop and mesh
        link reported
-     - open
+     - closed: flat timing at commit 8b18142 passes, with at least +149.6 ps
+       setup and +67.9 ps hold on the ring hops and +263.2 ps and +18.6 ps on
+       the mesh links
    * - R4
      - ``hresetn`` alone cleared the routes but not the buffers and credits.
        The ingress adapters kept accepting about six words per network, and
@@ -61,7 +64,7 @@ covers it passes on the design.
      - The fabric reset inside the cluster is the OR of both pins, and
        ingress ready is low in either reset.
      - testbench ``+test=r4_config_reset``
-     - open
+     - closed: the run passes in the tile's sign-off bench at commit 8b18142
    * - R5
      - ``rst_n`` cleared the fill count but not the generators. After release
        the write refilled one region while the read worked on the other, and
@@ -70,7 +73,7 @@ covers it passes on the design.
      - A fabric reset returns both generators to zero counters, the base
        phase and zero pass counts.
      - testbench ``+test=r5_fabric_reset``
-     - open
+     - closed: the run passes in the tile's sign-off bench at commit 8b18142
    * - R6
      - The slave decided ERROR for a start during fabric reset from its own
        view of the reset, which a far tile sees two stages and its ring
@@ -81,7 +84,7 @@ covers it passes on the design.
        sets the error bit of the ring word, and the slave answers from that
        bit.
      - testbench ``+test=r6_start_in_reset``
-     - open
+     - closed: the run passes in the tile's sign-off bench at commit 8b18142
    * - R7
      - A read and a write to one bank met only at the macro, after the read's
        address register, so the held read took 5 cycles. Under a write
@@ -90,7 +93,7 @@ covers it passes on the design.
      - The next banks are compared before issue. The write goes first and the
        read waits before issue, so its latency is unchanged.
      - testbench ``+test=r7_bank_conflict``
-     - open
+     - closed: the run passes in the tile's sign-off bench at commit 8b18142
    * - R8
      - The budget table left out the 30 ps setup uncertainty and the setup
        time. The south input has 580 ps rather than 650, the output 570
@@ -121,4 +124,5 @@ covers it passes on the design.
        placement blockage, and any cell there gets a tap by script.
      - sign-off early tap check on the top's placed DEF, and the floorplan
        check script
-     - open
+     - closed: the early tap check and the floorplan check pass on the placed
+       top at commit 8b18142

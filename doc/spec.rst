@@ -2,7 +2,8 @@
 Willowherb-SW specification
 ===========================
 
-Status: the RTL freeze has not been declared yet.
+Status: RTL freeze is declared at commit 0a6afa2. From then on an RTL change
+needs a reason from a report, a review or a failing test.
 
 Willowherb-SW is the switch-and-memory cluster of a dataflow training
 accelerator. The accelerator carries 128 of these clusters between its compute
