@@ -137,7 +137,7 @@ $(TILE_BUILD)/place_equivalence.ok: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/sy
 	mkdir -p $(TILE_BUILD)/place_netlist
 	LAYOUT_DB=$< LAYOUT_NETLIST=$(TILE_BUILD)/place_netlist/sw_tile.v \
 		$(call layout_script,flow/common/write_netlist.tcl,$(TILE_BUILD)/place_netlist/write.log)
-	$(call equivalence_check,$(realpath build)/sw_tile/place_equivalence,sw_tile,$(TILE_BUILD)/place_netlist/sw_tile.v,$(TILE_BUILD)/synth/stages,$(TILE_PLACE_LIBS),$(TILE_RTL))
+	$(call equivalence_check,$(realpath build)/sw_tile/place_equivalence,sw_tile,$(TILE_BUILD)/place_netlist/sw_tile.v,$(TILE_BUILD)/synth/stages,$(TILE_PLACE_LIBS),$(TILE_RTL),--remove-port scan_out)
 	touch $@
 
 tile-place-equivalence: $(TILE_BUILD)/place_equivalence.ok

@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 # nothing, so they are left out of this copy of the netlist.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
   }
 }
