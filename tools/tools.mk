@@ -20,12 +20,14 @@ layout_flow = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_script = $(LAYOUT_EXE) -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 
 # equivalence of a netlist with its RTL, run in a real folder below build:
-# $(call equivalence_check,DIR,TOP,NETLIST,STAGES,LIBERTY,RTL)
+# $(call equivalence_check,DIR,TOP,NETLIST,STAGES,LIBERTY,RTL[,REFERENCE_OPTIONS])
+# A netlist with stitched chains needs '--remove-port scan_out' as the last
+# argument, since its copy has the scan outputs taken off.
 comma := ,
 empty :=
 space := $(empty) $(empty)
 equivalence_check = rm -rf $(1) && mkdir -p $(1)/in && cp $(3) $(1)/in/$(2).v && cp -r $(4) $(1)/in/stages && \
-	$(SYNTHESIS_EXE) ref --top $(2) $(addprefix --lib ,$(5)) -o $(1)/in/$(2)_ref.v $(6) > $(1)/ref.log 2>&1 && \
+	$(SYNTHESIS_EXE) ref --top $(2) $(addprefix --lib ,$(5)) $(7) -o $(1)/in/$(2)_ref.v $(6) > $(1)/ref.log 2>&1 && \
 	sed -e "s|@TOP@|$(2)|g" -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(5)))|" \
 		tools/eqcheck_job.yaml > $(1)/job.yaml && \
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1
