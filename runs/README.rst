@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one build of a level, named by the commit whose scripts and RTL
+made it. Slack is at the slow corner in func mode for setup and the worst
+corner for hold. Overflow is the global router's, DRC the detailed router's
+violation count. A record follows for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first placement, RVT and LVT
+     - before 71dddc9
+     - sw_tile, depth 4
+     - placement
+     - -29.2
+     - -1,975
+     - not timed
+     - not run
+     - not run
+     - 22,221 die
+     - tile-first-placement
+   * - placement with SLVT
+     - before 71dddc9
+     - sw_tile, depth 4
+     - placement
+     - +8.4
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 22,221 die
+     - tile-first-placement
+   * - hold split at the ports
+     - 71dddc9
+     - sw_tile, depth 4
+     - routed, sign-off subset
+     - +4.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 22,221 die
+     - tile-port-hold, tile-ring-path
+   * - first routed top
+     - 361b71f
+     - sw_cluster, depth 4
+     - routed, sign-off slack and electrical
+     - +17.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 246,948 die
+     - cluster-first-route
+   * - depth 5, first whole sign-off
+     - 7374d18
+     - sw_tile
+     - sign-off, stopped after routing
+     - -8.1
+     - -115.6
+     - pass
+     - 0
+     - 0
+     - 23,412 die
+     - tile-depth-five
+   * - depth 5, ring budget and port buffers
+     - 8b18142
+     - sw_tile
+     - whole sign-off, FAIL on ir and record
+     - +8.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 23,412 die
+     - tile-depth-five, tile-grid
+   * - depth 5
+     - 8b18142
+     - sw_cluster
+     - routed, own checks, sign-off (see the README)
+     - flat +11.1
+     - 0
+     - flat +9.4
+     - 0
+     - 0
+     - 257,953 die
+     - tile-depth-five
