@@ -29,8 +29,9 @@ covers it passes on the design.
        in 3 cycles.
      - testbench ``+test=r1_read_latency`` on the rebanked RTL, read cycle slack at
        SS in the bank map
-     - closed: the run passes in the tile's sign-off bench at commit 8b18142, and the bank map gives 545 to
-       558 ps of read cycle slack at SS (estimate)
+     - closed: the run passes in the tile's sign-off bench at commit
+       708c5bc, and the bank map gives 540 to 557 ps of read cycle slack at
+       SS (estimate)
    * - R2
      - Completion tokens were always sent, so with no scalar route draining
        them the fifth write pass of a double-buffered stream stopped the
@@ -41,7 +42,7 @@ covers it passes on the design.
        with them on the next write pass waits until the token is sent. Start
        tokens add to a saturating pending-start count.
      - testbench ``+test=r2_tokens``
-     - closed: the run passes in the tile's sign-off bench at commit 8b18142
+     - closed: the run passes in the tile's sign-off bench at commit 708c5bc
    * - R3
      - With all tiles R0 and the ring running east on the south row and west
        on the north row, a ring hop was 172 to 332 um long, and the tile
@@ -53,9 +54,10 @@ covers it passes on the design.
        of 250 ps out and 300 ps in.
      - flat timing script across both levels, with every ring hop and mesh
        link reported
-     - closed: flat timing at commit 8b18142 passes, with at least +149.6 ps
-       setup and +67.9 ps hold on the ring hops and +263.2 ps and +18.6 ps on
-       the mesh links
+     - closed: flat timing at commit 708c5bc gives at least +141.3 ps
+       setup and +70.5 ps hold on the ring hops and +482.7 ps and +23.5 ps on
+       the mesh links. The same run misses setup on one AHB input path, which
+       signoff/pending lists.
    * - R4
      - ``hresetn`` alone cleared the routes but not the buffers and credits.
        The ingress adapters kept accepting about six words per network, and
@@ -64,7 +66,7 @@ covers it passes on the design.
      - The fabric reset inside the cluster is the OR of both pins, and
        ingress ready is low in either reset.
      - testbench ``+test=r4_config_reset``
-     - closed: the run passes in the tile's sign-off bench at commit 8b18142
+     - closed: the run passes in the tile's sign-off bench at commit 708c5bc
    * - R5
      - ``rst_n`` cleared the fill count but not the generators. After release
        the write refilled one region while the read worked on the other, and
@@ -73,7 +75,7 @@ covers it passes on the design.
      - A fabric reset returns both generators to zero counters, the base
        phase and zero pass counts.
      - testbench ``+test=r5_fabric_reset``
-     - closed: the run passes in the tile's sign-off bench at commit 8b18142
+     - closed: the run passes in the tile's sign-off bench at commit 708c5bc
    * - R6
      - The slave decided ERROR for a start during fabric reset from its own
        view of the reset, which a far tile sees two stages and its ring
@@ -84,7 +86,7 @@ covers it passes on the design.
        sets the error bit of the ring word, and the slave answers from that
        bit.
      - testbench ``+test=r6_start_in_reset``
-     - closed: the run passes in the tile's sign-off bench at commit 8b18142
+     - closed: the run passes in the tile's sign-off bench at commit 708c5bc
    * - R7
      - A read and a write to one bank met only at the macro, after the read's
        address register, so the held read took 5 cycles. Under a write
@@ -93,7 +95,7 @@ covers it passes on the design.
      - The next banks are compared before issue. The write goes first and the
        read waits before issue, so its latency is unchanged.
      - testbench ``+test=r7_bank_conflict``
-     - closed: the run passes in the tile's sign-off bench at commit 8b18142
+     - closed: the run passes in the tile's sign-off bench at commit 708c5bc
    * - R8
      - The budget table left out the 30 ps setup uncertainty and the setup
        time. The south input has 580 ps rather than 650, the output 570
@@ -124,5 +126,5 @@ covers it passes on the design.
        placement blockage, and any cell there gets a tap by script.
      - sign-off early tap check on the top's placed DEF, and the floorplan
        check script
-     - closed: the early tap check and the floorplan check pass on the placed
-       top at commit 8b18142
+     - closed: the tap check and the floorplan check pass on the placed
+       top at commit 708c5bc

@@ -97,3 +97,14 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,953 die
      - tile-depth-five
+   * - denser M5 grid, final tile
+     - 708c5bc
+     - sw_tile
+     - whole sign-off, SIGNOFF PASS
+     - +8.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 23,412 die
+     - tile-grid

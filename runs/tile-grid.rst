@@ -20,3 +20,16 @@ VSS passed with the same grid.
 
 The M5 straps now run every 2.7 um (commit 708c5bc). The record is written by
 a sign-off run with ``--record`` on the final layout.
+
+The whole sign-off of the tile at commit 708c5bc then gave SIGNOFF PASS.
+
+=====================  ==================  ==================
+figure                 8b18142             708c5bc
+=====================  ==================  ==================
+drop on VDD            0.551% (3.86 mV)    0.197% (1.38 mV)
+drop on VSS            pass                0.213% (1.49 mV)
+setup, func, SS        +8.7 ps             +8.8 ps
+hold, FF               +8.9 ps             +7.4 ps
+tile power, workload   21.5 mW             21.9 mW
+verdict                FAIL (ir, record)   PASS
+=====================  ==================  ==================
