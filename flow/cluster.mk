@@ -113,7 +113,7 @@ $(CLUSTER_STAMPS)/final: $(CLUSTER_STAMPS)/route CLUSTER_FORCE
 $(CLUSTER_RESULTS)/6_final.odb: $(CLUSTER_STAMPS)/final | $(CLUSTER_RESULTS)/5_route.odb
 	$(call cluster_flow,clean_finish do-finish)
 
-$(CLUSTER_BUILD)/final.def: $(CLUSTER_RESULTS)/6_final.odb
+$(CLUSTER_BUILD)/final.def: $(CLUSTER_RESULTS)/6_final.odb flow/sw_cluster/write_def.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(call cluster_script,flow/sw_cluster/write_def.tcl,$(CLUSTER_BUILD)/final_def.log)
 
 cluster-final: $(CLUSTER_BUILD)/final.def

@@ -253,3 +253,8 @@ sources.VSS = [
   ["M9", 667.95, 243.00], ["M9", 667.95, 250.00], ["M9", 667.95, 257.00],
   ["M9", 667.95, 293.00], ["M9", 667.95, 300.00], ["M9", 667.95, 307.00],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["haddr*", "hburst*", "hprot*", "hmastlock", "htrans[0]"]
+reason = "the slave decodes haddr[10:0] alone, tells a transfer from IDLE and BUSY by htrans[1] alone, and ignores hburst, hprot and hmastlock, as the interface specification states; hsel selects the window"
