@@ -21,8 +21,9 @@ export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
-# libraries and corners
-export ASAP7_USE_VT = RVT LVT
+# libraries and corners; SLVT is open to repair because the AHB input to the
+# slave's hresp register missed setup at SS by 21 ps with RVT and LVT alone
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 # Hold is repaired at the typical corner too, because the tile's insertion
 # delay and the cluster's tree scale apart between corners.
@@ -84,7 +85,7 @@ export CTS_ARGS = -max_skew 30 -distance_between_buffers 100 -sink_clustering_si
 # sign-off picks again on the routed layout. The wide hold margin covers the
 # distance between its pick and the flow's.
 export HOLD_SLACK_MARGIN = 70
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
