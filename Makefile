@@ -33,7 +33,7 @@ model:
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/sw_tile.toml -j 8 --out $(SIGNOFF_OUT)/sw_tile
 
-signoff-cluster: cluster-gds
+signoff-cluster: cluster
 	$(SIGNOFF) run signoff/sw_cluster.toml -j 8 --out $(SIGNOFF_OUT)/sw_cluster
 
 signoff: signoff-tile signoff-cluster own-checks
