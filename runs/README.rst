@@ -108,3 +108,25 @@ violation count. A record follows for each run that decided something.
      - 0
      - 23,412 die
      - tile-grid
+   * - tile of 708c5bc, tie net renamed
+     - cfbd9ad
+     - sw_cluster
+     - whole sign-off
+     - -20.7
+     - -29.2
+     - pass
+     - 0
+     - 0
+     - 257,953 die
+     - cluster-ahb-input
+   * - SLVT open to the top's repair
+     - be38e6d
+     - sw_cluster
+     - routed, sign-off slack and electrical
+     - +33.9
+     - 0
+     - +6.7
+     - 0
+     - not run
+     - 257,953 die
+     - cluster-ahb-input
