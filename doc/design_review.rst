@@ -104,7 +104,10 @@ covers it passes on the design.
      - Every budget is restated as the period less the outside delay, the
        uncertainty and the setup time, with the planned figures inside it.
      - sign-off port budgets at SS in func mode at both levels
-     - open
+     - open: the top's sign-off at cfbd9ad holds every port budget in its
+       sdc check, but misses setup at SS by 20.7 ps on the AHB input
+       haddr[7]. The layout of be38e6d meets it by 33.9 ps in sign-off's
+       slack run. The tile's sign-off at 708c5bc passes.
    * - R9
      - The macro Liberty charges 1.345 pJ on every clock edge whether or not
        the macro is enabled. With ungated macro clocks and 1.5 mW added per
@@ -115,7 +118,10 @@ covers it passes on the design.
        is added. The drop is split 0.5% to the tile and 2.5% to the top, with
        bump feed points.
      - sign-off power and IR drop at both levels with the workload's activity
-     - open
+     - closed: with the workload's activity and the gated macro clocks the
+       tile draws 21.9 mW (6.8 mW in the macros) and drops 0.197% on VDD and
+       0.213% on VSS of its 0.5% share at 708c5bc. The top drops 1.55% and
+       1.90% of its 2.5% share at its bump feed points at cfbd9ad.
    * - R10
      - Rows in the 12 um vertical channels are shorter than the 14 um at which
        the tap step places taps, so repeaters placed there for AHB, clock or
