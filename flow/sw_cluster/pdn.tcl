@@ -15,7 +15,9 @@ add_pdn_stripe -grid cluster -layer M7 -width 0.544 -pitch 5.4 -offset 1.35 -spa
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -pitch 25.0 -offset 5.45 -spacing 10.9
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch 25.0 -offset 5.45 -spacing 10.9
 add_pdn_connect -grid cluster -layers {M1 M2}
-add_pdn_connect -grid cluster -layers {M2 M7}
+# The stacked vias under each M7 strap end in a row of V6 cuts, spread to the
+# 45 nm spacing that the deck asks for (pitch 0.078 um for 32 nm cuts).
+add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M7 M8}
 # V8 cuts at their own minimum pitch fail the layout check, so they are spread
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
