@@ -851,7 +851,8 @@ and are ignored on a write. A read of any mapped index returns OKAY.
      - 0x088
      - command
      - wo, reads 0
-     - [0] start, adds one pending start
+     - [0] start, adds one pending start; [1] clear, starts a new region
+       (see below)
    * - 0x23
      - 0x08C
      - status
@@ -860,7 +861,22 @@ and are ignored on a write. A read of any mapped index returns OKAY.
        done, [14:12] ``tile_id``, [23:16] read pass count [7:0],
        [31:24] write pass count [7:0]
 
-A write of 0 to bit 0 of the command register does nothing and returns OKAY.
+A write of 0 to bits 0 and 1 of the command register does nothing and returns
+OKAY.
+
+The clear bit starts a new region on a tile. It returns both generators to the
+first access of pass 0 in the base phase and clears both pass counts, both done
+bits, the fill count and the pending-start count. It keeps routes, programs,
+control and budgets, the buffers, the start queue and a completion token that
+is waiting to be sent; a start word still waiting in the start queue is
+counted after the clear. The clear is accepted only while ``write_run`` and
+``read_run`` are both 0. Otherwise the tile changes nothing for it, sets the
+error bit of the ring word and the slave answers ERROR, as for a start dropped
+in fabric reset. An accepted clear takes effect at the edge after the tile's
+ring edge (A+3+t). The two bits of one write act independently: a write of 3
+that is accepted leaves one pending start, and a start dropped in fabric reset
+or a refused clear gives ERROR for the whole write while the other bit still
+acts.
 A read returns the register's value in the cycle before the tile's ring edge
 (A+2+t). A write takes effect at that edge.
 
@@ -870,15 +886,23 @@ A read returns the register's value in the cycle before the tile's ring edge
    * - Register or state
      - After a configuration reset
      - After a fabric reset alone
+     - After an accepted clear
    * - routes, programs, control, budget
      - 0
      - kept
+     - kept
    * - fill count, pending starts, pass counts, done
+     - 0
      - 0
      - 0
    * - generator position and phase
      - first access of pass 0
      - first access of pass 0
+     - first access of pass 0
+   * - buffers, start queue, completion token
+     - empty
+     - empty
+     - kept
 
 
 Resets

@@ -275,6 +275,14 @@ and a read pass only while at least one is. With the fill count disabled the
 programs run independently, for a buffer loaded once and read many times. Each
 program can be given a pass budget, after which it stops.
 
+A new region starts with a clear command, written while both programs are
+stopped. It returns both programs to the first access of their first pass in
+the base phase and clears their pass counts, done bits, the fill count and the
+pending-start count, so a region never inherits the phase or the fill of the
+one before it. Without it, a region that follows an odd number of passes
+would write its first tensor at base plus offset while its reads start at
+base. A clear written while either program runs is refused with ERROR.
+
 The generators keep running sums per loop level, so a step is one add and no
 address is formed by multiplication.
 

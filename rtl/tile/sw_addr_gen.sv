@@ -1,6 +1,7 @@
 module sw_addr_gen (
   input  logic clk,
   input  logic reset,
+  input  logic clear,
   input  sw_pkg::program_t access_program,
   input  logic [15:0] budget,
   input  logic issue,
@@ -39,7 +40,7 @@ module sw_addr_gen (
   assign next_pass_count = pass_count + 16'd1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | clear) begin
       done <= 1'b0;
     end else begin
       done <= (budget != 16'd0) & (issue & last ? next_pass_count >= budget : pass_count >= budget);
@@ -55,7 +56,7 @@ module sw_addr_gen (
   // stride and no address is ever formed by multiplication. Before the first
   // access of a pass the sums follow the program, which may still be written.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | clear) begin
       i <= '0;
       j <= '0;
       k <= '0;

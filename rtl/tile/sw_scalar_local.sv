@@ -10,6 +10,8 @@ module sw_scalar_local (
   output logic        token_out_valid,
   input  logic        token_out_credit,
   input  logic        config_start,
+  input  logic        clear,
+  input  logic        clear_start,
   input  logic        token_enable,
   output logic        start_pending,
   input  logic        start_take,
@@ -28,7 +30,7 @@ module sw_scalar_local (
   logic [COUNT_WIDTH-1:0] queue_count;
   logic queue_take;
 
-  assign queue_take = queue_count != '0 && pending_count != PENDING_LIMIT;
+  assign queue_take = queue_count != '0 && pending_count != PENDING_LIMIT && !clear;
 
   // pending starts
   // the ring start joins last, through one mux, because it arrives late from the ring pins
@@ -45,7 +47,9 @@ module sw_scalar_local (
     end else begin
       queue_count <= queue_count + COUNT_WIDTH'(start_in_valid) - COUNT_WIDTH'(queue_take);
       start_in_credit <= queue_take;
-      if (config_start && pending_base != PENDING_LIMIT)
+      if (clear)
+        pending_count <= 4'(clear_start);
+      else if (config_start && pending_base != PENDING_LIMIT)
         pending_count <= pending_base + 4'd1;
       else
         pending_count <= pending_base;

@@ -1,6 +1,7 @@
 module sw_tensor_buffer (
   input  logic clk,
   input  logic reset,
+  input  logic clear,
   input  logic scan_en,
   input  logic [127:0] write_in_data,
   input  logic write_in_valid,
@@ -80,6 +81,7 @@ module sw_tensor_buffer (
   sw_addr_gen u_write_generator (
     .clk(clk),
     .reset(reset),
+    .clear(clear),
     .access_program(write_program),
     .budget(write_budget),
     .issue(write_issue),
@@ -100,6 +102,7 @@ module sw_tensor_buffer (
   sw_addr_gen u_read_generator (
     .clk(clk),
     .reset(reset),
+    .clear(clear),
     .access_program(read_program),
     .budget(read_budget),
     .issue(read_issue),
@@ -123,7 +126,7 @@ module sw_tensor_buffer (
   // A read pass that began with the count disabled can end after it is
   // enabled, so the decrement stops at zero.
   always_ff @(posedge clk) begin
-    if (reset | ~fill_enable) begin
+    if (reset | ~fill_enable | clear) begin
       fill_count <= 2'd0;
     end else begin
       fill_count <= fill_count + 2'(write_pass_end) - 2'(read_pass_end & fill_count != 2'd0);

@@ -103,6 +103,8 @@ module sw_tile (
   logic [15:0] write_budget;
   logic [15:0] read_budget;
   logic config_start;
+  logic config_clear;
+  logic config_clear_start;
 
   // buffer status
   logic [1:0] fill_count;
@@ -143,6 +145,8 @@ module sw_tile (
     .write_budget(write_budget),
     .read_budget(read_budget),
     .config_start(config_start),
+    .config_clear(config_clear),
+    .config_clear_start(config_clear_start),
     .fill_count(fill_count),
     .pending_count(pending_count),
     .write_done(write_done),
@@ -213,6 +217,8 @@ module sw_tile (
     .token_out_valid(token_valid),
     .token_out_credit(token_credit),
     .config_start(config_start),
+    .clear(config_clear),
+    .clear_start(config_clear_start),
     .token_enable(token_enable),
     .start_pending(start_pending),
     .start_take(start_take),
@@ -227,6 +233,7 @@ module sw_tile (
   sw_tensor_buffer u_buffer (
     .clk(clk),
     .reset(fabric_reset),
+    .clear(config_clear),
     .scan_en(scan_en),
     .write_in_data(local_write_data),
     .write_in_valid(local_write_valid),

@@ -29,6 +29,8 @@ module sw_tile_config (
   output logic [15:0]                   write_budget,
   output logic [15:0]                   read_budget,
   output logic                          config_start,
+  output logic                          config_clear,
+  output logic                          config_clear_start,
 
   input  logic [1:0]                    fill_count,
   input  logic [3:0]                    pending_count,
@@ -65,6 +67,26 @@ module sw_tile_config (
   assign write_hit = hit && config_in_write;
   assign read_hit = hit && !config_in_write;
   assign config_start = write_hit && config_in_address == sw_pkg::REG_COMMAND && config_in_data[0];
+
+  // new region
+  // The clear is registered, because the ring word arrives late and the clear
+  // resets both generators. A start of the same write is kept with it, since
+  // the clear one edge later would otherwise remove it again.
+  logic clear_request;
+  logic clear_refused;
+
+  assign clear_request = write_hit && config_in_address == sw_pkg::REG_COMMAND && config_in_data[1];
+  assign clear_refused = control[0] | control[1];
+
+  always_ff @(posedge clk) begin
+    if (config_reset) begin
+      config_clear <= 1'b0;
+      config_clear_start <= 1'b0;
+    end else begin
+      config_clear <= clear_request && !clear_refused;
+      config_clear_start <= config_start && !fabric_reset;
+    end
+  end
 
   // register writes
   always_ff @(posedge clk) begin
@@ -137,7 +159,7 @@ module sw_tile_config (
     config_out_address <= config_in_address;
     config_out_data <= read_hit ? read_value : config_in_data;
     // a start met during fabric reset is lost to the reset of the pending count, so it is flagged here
-    config_out_error <= config_in_error || (config_start && fabric_reset);
+    config_out_error <= config_in_error || (config_start && fabric_reset) || (clear_request && clear_refused);
   end
 
 endmodule

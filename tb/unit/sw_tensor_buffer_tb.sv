@@ -5,6 +5,7 @@ module sw_tensor_buffer_tb;
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic scan_en = 1'b0;
+  logic clear = 1'b0;
 
   logic [127:0] write_in_data;
   logic write_in_valid;
