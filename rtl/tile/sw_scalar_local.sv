@@ -57,14 +57,21 @@ module sw_scalar_local (
   end
 
   // completion tokens
-  // the pass count cannot change again before the token is captured, so the data needs no register
+  // The pass count is taken when the pass ends, because a clear may reset
+  // the live count while the token still waits.
   logic [COUNT_WIDTH-1:0] token_credit_count;
+  logic [15:0] token_pass_count;
   logic token_waiting;
   logic token_send;
 
   assign token_send = token_waiting && token_enable && token_credit_count != '0;
-  assign token_out_data = {write_pass_count, 13'd0, tile_id};
+  assign token_out_data = {token_pass_count, 13'd0, tile_id};
   assign write_pass_allow = !token_waiting;
+
+  always_ff @(posedge clk) begin
+    if (write_pass_end)
+      token_pass_count <= write_pass_count + 16'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
