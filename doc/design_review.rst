@@ -134,3 +134,58 @@ covers it passes on the design.
        check script
      - closed: the tap check and the floorplan check pass on the placed
        top at commit 708c5bc
+
+
+Second reading
+==============
+
+A second reading of the plan against the requirements gave three more cases.
+Each was checked on the design as it stood. R11 failed there and was fixed,
+and R12 and R13 were already handled by the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R11
+     - Only a reset cleared the ping-pong phases and the fill count. A region
+       that followed an odd number of passes wrote its first tensor at base
+       plus offset while its reads began at base, and every later tensor
+       left one pass late or from the wrong region.
+     - high
+     - Bit 1 of the command register clears both programs' positions,
+       phases, pass counts and done bits, the fill count and the pending
+       starts. It is accepted only while both run bits are 0 and answers
+       ERROR otherwise. The compiler writes it before a region's first run.
+     - testbench ``+test=r11_new_region``
+     - open: the run is being added
+   * - R12
+     - Port delays counted from the clock at the north pin left about 20 ps
+       for the clock's insertion delay, so the AHB and south-edge budgets
+       would fail once the tree was built, and the south inputs would need
+       hold repair against a minimum input delay of 0.
+     - high
+     - Port delays count from the mean clock arrival at the port registers,
+       as the constraints' reference pin sets it after the tree is built.
+       The chip's clock is balanced to that arrival. The port registers are
+       held within 30 ps of the mean, and every port path is timed with the
+       built tree at every corner.
+     - sign-off slack and clocks checks of the top at SS, TT and FF, and
+       flat timing across both levels
+     - open: the top's whole sign-off has not run on the final layout
+   * - R13
+     - The fabric reset table did not list the pending-start count. Starts
+       that had arrived before a reset were used after it, and the read
+       program ran ahead of its tokens for good.
+     - high
+     - The fabric reset clears the pending-start count, the start queue and
+       the completion-token state, as the reset table states.
+     - testbench ``+test=r13_reset_starts``
+     - open: the run is being added
+

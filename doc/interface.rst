@@ -503,7 +503,7 @@ of iterations less one. Within pass p the address of access (i, j, k) is::
 with ``phase_base`` equal to base when p is even and base + offset when p is
 odd. i runs fastest, from 0 to count0, then j to count1, then k to count2. A
 pass has (count0 + 1)(count1 + 1)(count2 + 1) accesses. Passes are numbered
-from 0 after a fabric reset, and the pass count increases by one at the edge at
+from 0 after a fabric reset or a clear, and the pass count increases by one at the edge at
 which the last access of a pass issues. The pass count has 16 bits and wraps.
 
 Issue rules
@@ -573,9 +573,9 @@ Budgets
 
 Each program has a 16-bit pass budget, with 0 for no limit. A program is done
 while its budget is nonzero and its pass count is at or above the budget, and a
-done program issues nothing. Pass counts are cleared only by a fabric reset, so
-a program that reached its budget stays done until a fabric reset or a budget
-write that lifts the condition. A budget written at or below the pass count in
+done program issues nothing. Pass counts are cleared only by a fabric reset or
+a clear, so a program that reached its budget stays done until one of them or a
+budget write that lifts the condition. A budget written at or below the pass count in
 mid-pass stops the program where it stands.
 
 Run bits
@@ -598,8 +598,12 @@ Words from the scalar switch's local output enter a start queue of
 
     min(15, count + queue_take + ring_start - read_take)
 
-``queue_take`` is 1 when the queue holds a word and the count is below 15 in
-the cycle before the edge. Taking a word frees its entry and returns a credit
+except at the edge at which an accepted clear takes effect, where it becomes 1
+if the clear's own write also carried a start that the tile accepted, and 0
+otherwise.
+
+``queue_take`` is 1 when the queue holds a word, the count is below 15 and no
+clear takes effect at that edge, in the cycle before the edge. Taking a word frees its entry and returns a credit
 to the switch. ``ring_start`` is 1 for a start command that the tile accepts
 from the ring at that edge. ``read_take`` is 1 when the first access of a read
 pass issues with ``read_on_start`` set.
@@ -621,7 +625,8 @@ The token word is::
 
     {write pass count[15:0], 13'b0, tile_id[2:0]}
 
-with the pass count after the increment, so the first token carries 1. The next
+with the pass count after the increment, so the first token carries 1. The
+count is taken at W, so a token that waits through a clear keeps it. The next
 write pass cannot begin while the token waits. With tokens enabled the first
 write of the next pass issues at W+2 at the earliest, and with tokens disabled
 at W+1. Clearing ``token_enable`` discards a token that has not been sent, and
@@ -655,7 +660,7 @@ Configuration ring
      - write data, or read data after the addressed tile
    * - error
      - 1
-     - set by a tile that dropped a start command
+     - set by a tile that dropped a start command or refused a clear
 
 The ring runs from the head register in the slave through tiles 0 to 7 and
 back to the slave's tail register. Every tile stage is one register. At each
@@ -667,7 +672,10 @@ is set and the tile field equals ``tile_id``:
 * a read replaces the data with the register's value in the cycle before that
   edge,
 * a write to the command register with bit 0 set that arrives while the tile
-  is in fabric reset is dropped, and the word leaves with its error bit set.
+  is in fabric reset is dropped, and the word leaves with its error bit set,
+* a write to the command register with bit 1 set that arrives while
+  ``write_run`` or ``read_run`` is 1 is refused, and the word leaves with its
+  error bit set.
 
 Tiles are numbered along the ring, and the top ties each ``tile_id``.
 
@@ -899,9 +907,14 @@ A read returns the register's value in the cycle before the tile's ring edge
      - first access of pass 0
      - first access of pass 0
      - first access of pass 0
-   * - buffers, start queue, completion token
+   * - input buffers, write buffer, read pipeline, start queue, completion
+       token
      - empty
      - empty
+     - kept
+   * - tensor buffer contents
+     - kept
+     - kept
      - kept
 
 
@@ -1010,6 +1023,11 @@ Where requests meet
        is lost with OKAY.
    * - ring start during the tile's fabric reset
      - Dropped, error bit set, the AHB transfer ends with ERROR.
+   * - clear during the tile's fabric reset
+     - Accepted or refused by the run bits as at any other time. It changes
+       nothing that the reset does not already clear.
+   * - clear and start in one write with the pending count at 15
+     - The count is 1 after the clear takes effect.
    * - route write during traffic
      - Used from the next edge, as under Switch.
    * - program write between passes
@@ -1035,7 +1053,8 @@ Where requests meet
    * - AHB error causes
      - Decoded ERROR for a wrong size, a misaligned address, an unmapped
        index or a write to status. Ring ERROR for a start dropped in fabric
-       reset. Nothing else returns ERROR.
+       reset and for a clear refused while a run bit is 1. Nothing else
+       returns ERROR.
    * - new AHB transfer while one is in progress
      - Not accepted until the edge at which the previous transfer completes.
    * - AHB bursts and BUSY beats

@@ -3,11 +3,11 @@ import argparse
 import os
 
 from sw_model import (
-    AHB_DECODE_ERROR_WAITS, AHB_OKAY_WAITS, AHB_TILE_ERROR_WAITS, CHANNELS, CONTROL_FILL_ENABLE,
-    CONTROL_READ_ON_START, CONTROL_READ_RUN, CONTROL_TOKEN_ENABLE, CONTROL_WRITE_RUN, Cluster, EAST,
-    ERROR, INPUT_DEPTH, LOCAL, NETWORK_NAME, NETWORKS, NORTH, OKAY, OPPOSITE, PORTS, Program, REG_BUDGET, REG_COMMAND,
-    REG_CONTROL, REG_READ_PROGRAM, REG_SCALAR_ROUTE, REG_STATUS, REG_VECTOR_ROUTE, REG_WRITE_PROGRAM,
-    SCALAR, SOUTH, START_LIMIT, TILES, VECTOR, WEST, adapter_reset_edges, buffer_schedule,
+    AHB_DECODE_ERROR_WAITS, AHB_OKAY_WAITS, AHB_TILE_ERROR_WAITS, CHANNELS, COMMAND_CLEAR, COMMAND_START,
+    CONTROL_FILL_ENABLE, CONTROL_READ_ON_START, CONTROL_READ_RUN, CONTROL_TOKEN_ENABLE, CONTROL_WRITE_RUN, Cluster,
+    EAST, ERROR, INPUT_DEPTH, LOCAL, NETWORK_NAME, NETWORKS, NORTH, OKAY, OPPOSITE, PORTS, Program, REG_BUDGET,
+    REG_COMMAND, REG_CONTROL, REG_READ_PROGRAM, REG_SCALAR_ROUTE, REG_STATUS, REG_VECTOR_ROUTE, REG_WRITE_PROGRAM,
+    SCALAR, SOUTH, START_LIMIT, TILES, VECTOR, WEST, adapter_reset_edges, buffer_schedule, decode_error,
     ingress_capacity, mapped, pattern, read_to_egress, register_address, ring_capture, route_code, route_latency,
     tile_in_fabric_reset,
 )
@@ -53,7 +53,13 @@ class Script:
 
     def access(self, haddr, hsize, write, wdata=0, mask=ALL_ONES):
         response, value = self.model.ahb(haddr, write, wdata, hsize)
-        waits = AHB_OKAY_WAITS if response == OKAY else AHB_DECODE_ERROR_WAITS
+        self.expect()
+        if response == OKAY:
+            waits = AHB_OKAY_WAITS
+        elif decode_error(haddr, write, hsize):
+            waits = AHB_DECODE_ERROR_WAITS
+        else:
+            waits = AHB_TILE_ERROR_WAITS
         if write or response != OKAY:
             mask = 0
         self.emit("access", "%08x" % haddr, hsize, int(write), "%08x" % wdata, response, waits,
@@ -93,7 +99,11 @@ class Script:
         self.write(tile, REG_BUDGET, (read_budget << 16) | write_budget)
 
     def start(self, tile):
-        self.write(tile, REG_COMMAND, 1)
+        self.write(tile, REG_COMMAND, COMMAND_START)
+
+    def command(self, tile, value):
+        """Command write checked with the response the model gives, ERROR included."""
+        return self.access(register_address(tile, REG_COMMAND), 2, True, value)[0]
 
     # traffic
 
@@ -1130,6 +1140,206 @@ def pass_count_steps(script):
     script.budget(0, 0, 0)
 
 
+def case_new_region(script):
+    script.pace(0, 0)
+    script.pass_size = 8
+    buffered_uturn(script, 0)
+    script.program(0, "write", linear(8, base=0x000))
+    script.program(0, "read", linear(8, base=0x000))
+
+    # region A: loaded once and read four times, which leaves the write program in its offset phase
+    script.budget(0, 1, 4)
+    script.control(0, CONTROL_WRITE_RUN)
+    script.stream(VECTOR, 0, 1, 8)
+    script.poll(0, REG_STATUS)
+    script.control(0, RUN_ALL)
+    script.drain(400)
+    script.poll(0, REG_STATUS)
+
+    # refused while either run bit is 1, and the start of a write of 3 still counts
+    script.command(0, COMMAND_CLEAR)
+    script.read(0, REG_STATUS)
+    script.control(0, CONTROL_WRITE_RUN)
+    script.command(0, COMMAND_CLEAR)
+    script.read(0, REG_STATUS)
+    script.control(0, CONTROL_READ_RUN)
+    script.command(0, COMMAND_START | COMMAND_CLEAR)
+    script.read(0, REG_STATUS)
+
+    # region B's programs and first tensor arrive before the clear, and the tensor waits in the buffers
+    script.control(0, 0)
+    script.program(0, "write", linear(8, base=0x000, offset=0x200))
+    script.program(0, "read", linear(8, base=0x000, offset=0x200))
+    script.start(0)
+    script.read(0, REG_STATUS)
+    script.stream(VECTOR, 0, 2, 8)
+    script.idle(30)
+    script.command(0, COMMAND_CLEAR)
+    script.read(0, REG_STATUS)
+    script.start(0)
+    script.start(0)
+    script.read(0, REG_STATUS)
+    script.command(0, COMMAND_START | COMMAND_CLEAR)
+    script.read(0, REG_STATUS)
+
+    # region B double-buffered from its base phase, with no budget
+    script.budget(0, 0, 0)
+    script.control(0, DOUBLE_BUFFERED)
+    script.stream(VECTOR, 0, 2, 16)
+    script.drain(400)
+    script.poll(0, REG_STATUS)
+
+    clear_in_mid_pass(script)
+    clear_with_token(script)
+    clear_with_queued_starts(script)
+    script.read(0, REG_STATUS)
+
+
+def clear_in_mid_pass(script):
+    """Tile 0 stops with its read program held by egress 0 in the middle of a pass and its
+    write program five words into the next one, and the clear puts both back at the first
+    access of pass 0."""
+    region = linear(16, base=0x100, offset=0x200)
+    script.pass_size = None
+    script.program(0, "write", region)
+    script.program(0, "read", region)
+    script.control(0, CONTROL_WRITE_RUN)
+    script.stream(VECTOR, 0, 3, 16)
+    script.poll(0, REG_STATUS)
+    script.hold(VECTOR, 0, False)
+    script.control(0, RUN_ALL)
+    script.idle(40)
+    script.stream(VECTOR, 0, 3, 5)
+    script.idle(40)
+    script.control(0, 0)
+    script.read(0, REG_STATUS)
+    script.command(0, COMMAND_CLEAR)
+    script.read(0, REG_STATUS)
+    script.hold(VECTOR, 0, True)
+    script.drain(200)
+
+    # the next region is written and read from its first address
+    script.budget(0, 1, 1)
+    script.control(0, CONTROL_WRITE_RUN)
+    script.stream(VECTOR, 0, 4, 16)
+    script.poll(0, REG_STATUS)
+    script.control(0, RUN_ALL)
+    script.drain(200)
+    script.poll(0, REG_STATUS)
+
+
+def clear_with_token(script):
+    """Tile 1's last completion token waits behind a full scalar local input through the
+    clear, and leaves with the pass count it was made with once a route drains it."""
+    depth = script.model.input_depth
+    script.route(1, VECTOR, LOCAL, SOUTH)
+    script.program(1, "write", linear(4, base=0x000))
+    script.control(1, CONTROL_WRITE_RUN | CONTROL_TOKEN_ENABLE)
+    script.stream(VECTOR, 1, 5, 4 * (depth + 2))
+    script.idle(80)
+    script.poll(1, REG_STATUS)
+    script.control(1, CONTROL_TOKEN_ENABLE)
+    script.command(1, COMMAND_CLEAR)
+    script.read(1, REG_STATUS)
+    script.route(1, SCALAR, SOUTH, LOCAL)
+    script.drain(200)
+
+    # the four words kept in the write buffer make pass 0 of the new region
+    script.control(1, CONTROL_WRITE_RUN | CONTROL_TOKEN_ENABLE)
+    script.drain(200)
+    script.poll(1, REG_STATUS)
+
+
+def clear_with_queued_starts(script):
+    """Tile 2 counts fifteen starts and holds the rest in its start queue and south input,
+    and every one of them is counted after the clear."""
+    script.route(2, SCALAR, LOCAL, SOUTH)
+    script.stream(SCALAR, 2, 6, START_LIMIT + 8)
+    script.idle(60)
+    script.poll(2, REG_STATUS)
+    script.command(2, COMMAND_CLEAR)
+    script.read(2, REG_STATUS)
+    script.command(2, COMMAND_CLEAR)
+    script.read(2, REG_STATUS)
+
+
+def case_reset_starts(script):
+    script.pace(0, 0)
+    script.pass_size = 8
+    region = linear(8, base=0x200, offset=0x100)
+    buffered_uturn(script, 3)
+    script.route(3, SCALAR, LOCAL, SOUTH)
+    script.program(3, "write", region)
+    script.program(3, "read", region)
+
+    # two starts wait while the read program is stopped
+    script.control(3, CONTROL_WRITE_RUN | CONTROL_FILL_ENABLE | CONTROL_READ_ON_START)
+    script.stream(VECTOR, 3, 1, 8)
+    script.stream(SCALAR, 3, 2, 2)
+    script.idle(30)
+    script.poll(3, REG_STATUS)
+    reset_block(script, "rst_n", 4, [], (3, REG_STATUS, False, 0))
+
+    # the first region after the reset is full, and its reads wait for a new start
+    script.control(3, DOUBLE_BUFFERED | CONTROL_READ_ON_START)
+    script.stream(VECTOR, 3, 3, 8)
+    script.poll(3, REG_STATUS)
+    script.idle(40)
+    script.read(3, REG_STATUS)
+    script.mark()
+    script.stream(SCALAR, 3, 2, 1)
+    script.drain(200)
+    _, reads = buffer_schedule([], region, region, 1, fill_enable=False, start_edges=[0])
+    for number, read in enumerate(reads):
+        script.edge(("o", VECTOR, 3, number), ("i", SCALAR, 3, 0), read + read_to_egress())
+    script.stream(VECTOR, 3, 3, 8)
+    script.stream(SCALAR, 3, 2, 1)
+    script.drain(200)
+    script.poll(3, REG_STATUS)
+
+    first_issue_after_reset(script)
+
+
+def first_issue_after_reset(script):
+    """Tile 0's read program steps only its outer counter from an odd base and keeps
+    read_run through an rst_n pulse, so its first read issues in the first cycle after the
+    release and its second address comes from the outer loop's start register.
+
+    The words read before any new write are not defined. They wait in the local input,
+    which no output selects, until tile 7's south input and write buffer take the first
+    ten words of the pass. Only the later words, read from addresses written after the
+    reset, reach egress 0."""
+    base = 0x0C1
+    written = Program(base=base - 1, stride0=1, count0=1, stride2=2, count2=15)
+    stepped = Program(base=base, stride2=2, count2=15)
+    script.pass_size = None
+    clear_routes(script)
+    buffered_uturn(script, 0)
+    script.route(7, VECTOR, LOCAL, SOUTH)
+    script.program(0, "write", written)
+    script.program(0, "read", stepped)
+    script.budget(0, 1, 1)
+    script.control(0, CONTROL_WRITE_RUN)
+    script.stream(VECTOR, 0, 5, 32)
+    script.poll(0, REG_STATUS)
+    script.control(0, RUN_ALL)
+    script.drain(200)
+    script.poll(0, REG_STATUS)
+
+    # read_run stays 1 through the reset, with no route out of the local input
+    script.route(0, VECTOR, SOUTH, None)
+    reset_block(script, "rst_n", 4, [], (0, REG_CONTROL, False, 0))
+    script.stream(VECTOR, 0, 6, 32)
+    script.poll(0, REG_STATUS)
+    script.route(0, VECTOR, NORTH, LOCAL)
+    script.idle(40)
+    script.poll(0, REG_STATUS)
+    script.route(0, VECTOR, NORTH, None)
+    script.route(0, VECTOR, SOUTH, LOCAL)
+    script.drain(200)
+    clear_routes(script)
+
+
 def connected(cluster, tile, port):
     if port == LOCAL:
         return True
@@ -1369,6 +1579,8 @@ CASES = [
     ("r5_fabric_reset", case_fabric_reset),
     ("r6_start_in_reset", case_start_in_reset),
     ("r7_bank_conflict", case_bank_conflict),
+    ("r11_new_region", case_new_region),
+    ("r13_reset_starts", case_reset_starts),
     ("random", case_random),
 ]
 

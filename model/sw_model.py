@@ -55,12 +55,23 @@ CONTROL_FILL_ENABLE = 1 << 2
 CONTROL_TOKEN_ENABLE = 1 << 3
 CONTROL_READ_ON_START = 1 << 4
 
+COMMAND_START = 1 << 0
+COMMAND_CLEAR = 1 << 1
+
 OKAY = 0
 ERROR = 1
 
 
 def register_address(tile, index):
     return (tile << 8) | (index << 2)
+
+
+def decode_error(haddr, write, hsize=2):
+    """The slave answers ERROR at once, without the ring."""
+    if hsize != 2 or haddr & 3:
+        return True
+    index = (haddr >> 2) & 0x3F
+    return not mapped(index) or (write and index == REG_STATUS)
 
 
 def mapped(index):
@@ -220,6 +231,15 @@ class Tile:
         self.pending = 0
         self.token = None
 
+    def clear(self, pending=0):
+        """New region: buffers, the start queue and a waiting token stay."""
+        self.fill = 0
+        self.write_passes = 0
+        self.read_passes = 0
+        self.write_position = 0
+        self.read_position = 0
+        self.pending = pending
+
     def capacity(self, net, port):
         if port == LOCAL and net == VECTOR:
             return LOCAL_DEPTH
@@ -297,10 +317,21 @@ class Tile:
         elif index == REG_BUDGET:
             self.budget = value & 0xFFFFFFFF
         elif index == REG_COMMAND:
-            if value & 1:
+            # the two bits act on their own, and either one refused makes the whole write ERROR
+            accepted = True
+            started = False
+            if value & COMMAND_START:
                 if in_reset:
-                    return False
-                self.pending = min(START_LIMIT, self.pending + 1)
+                    accepted = False
+                else:
+                    started = True
+                    self.pending = min(START_LIMIT, self.pending + 1)
+            if value & COMMAND_CLEAR:
+                if self.flag(CONTROL_WRITE_RUN) or self.flag(CONTROL_READ_RUN):
+                    accepted = False
+                else:
+                    self.clear(int(started))
+            return accepted
         else:
             raise ModelError("write to index %#x" % index)
         return True
@@ -337,14 +368,10 @@ class Cluster:
 
     def ahb(self, haddr, write, wdata=0, hsize=2, fabric_reset_tiles=()):
         """One transfer as the slave answers it: (response, read data)."""
-        if hsize != 2 or haddr & 3:
+        if decode_error(haddr, write, hsize):
             return ERROR, 0
         tile = (haddr >> 8) & 7
         index = (haddr >> 2) & 0x3F
-        if not mapped(index):
-            return ERROR, 0
-        if write and index == REG_STATUS:
-            return ERROR, 0
         if write:
             self.settle()
             accepted = self.tiles[tile].write_register(index, wdata, tile in fabric_reset_tiles)
