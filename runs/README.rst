@@ -130,3 +130,25 @@ violation count. A record follows for each run that decided something.
      - not run
      - 257,953 die
      - cluster-ahb-input
+   * - clear command
+     - 8542edd
+     - sw_tile
+     - routed, sign-off slack and electrical
+     - +8.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 23,412 die
+     - tile-new-region
+   * - V6 cut pitch in the top's grid
+     - 4ec9c44 tree with dc15c35's grid
+     - sw_cluster
+     - routed, sign-off drc only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 257,953 die
+     - cluster-drc-grid
