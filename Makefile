@@ -12,6 +12,8 @@ include tools/flat_timing.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
 
@@ -31,10 +33,10 @@ model:
 
 # full sign-off of both levels, the tile first because the top reads its run
 signoff-tile: tile-final tile-views
-	$(SIGNOFF) run signoff/sw_tile.toml -j 8 --out $(SIGNOFF_OUT)/sw_tile
+	$(SIGNOFF) run signoff/sw_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_tile
 
 signoff-cluster: cluster
-	$(SIGNOFF) run signoff/sw_cluster.toml -j 8 --out $(SIGNOFF_OUT)/sw_cluster
+	$(SIGNOFF) run signoff/sw_cluster.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_cluster
 
 signoff: signoff-tile signoff-cluster own-checks
 
