@@ -119,6 +119,10 @@ $(CLUSTER_BUILD)/final.def: $(CLUSTER_RESULTS)/6_final.odb flow/sw_cluster/write
 cluster-final: $(CLUSTER_BUILD)/final.def
 
 # stream, merged with the tile's own
+# The merge names the tile's GDS by a relative path, which make tells apart
+# from the tile flow's own target, so the two are tied here.
+$(TILE_GDS): $(TILE_RESULTS)/6_final.gds
+
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb $(TILE_GDS)
 	$(call cluster_flow,do-gds)
 
