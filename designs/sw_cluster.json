@@ -63,9 +63,7 @@
       "+test=r4_config_reset",
       "+test=r5_fabric_reset",
       "+test=r6_start_in_reset",
-      "+test=r7_bank_conflict",
-      "+test=r11_new_region",
-      "+test=r13_reset_starts"
+      "+test=r7_bank_conflict"
     ]
   },
   "spec": "doc/spec.rst",

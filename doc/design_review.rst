@@ -163,7 +163,8 @@ and R12 and R13 were already handled by the design.
        phases, pass counts and done bits, the fill count and the pending
        starts. It is accepted only while both run bits are 0 and answers
        ERROR otherwise. The compiler writes it before a region's first run.
-     - testbench ``+test=r11_new_region``
+     - testbench ``+test=programs``, its second part after a configuration
+       reset
      - open: the run is being added
    * - R12
      - Port delays counted from the clock at the north pin left about 20 ps
@@ -186,6 +187,7 @@ and R12 and R13 were already handled by the design.
      - high
      - The fabric reset clears the pending-start count, the start queue and
        the completion-token state, as the reset table states.
-     - testbench ``+test=r13_reset_starts``
+     - testbench ``+test=r5_fabric_reset``, its second part after a
+       configuration reset
      - open: the run is being added
 

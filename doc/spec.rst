@@ -4,8 +4,8 @@ Willowherb-SW specification
 
 Status: RTL freeze is declared at commit 0a6afa2. From then on an RTL change
 needs a reason from a report, a review or a failing test. Two changes have
-been made since, both for the failing bench run ``r11_new_region`` of design
-review case R11: the clear command (commit 8542edd) and the completion token
+been made since, both for the failing new-region part of the bench run
+``programs`` (design review case R11): the clear command (commit 8542edd) and the completion token
 that keeps its pass count through a clear (commit c1bf44d).
 
 Willowherb-SW is the switch-and-memory cluster of a dataflow training

@@ -1597,20 +1597,30 @@ def case_random(script):
                        % (round_number, len(uncovered[VECTOR]), len(uncovered[SCALAR])))
 
 
+def in_turn(*parts):
+    """Several cases in one run, each after a configuration reset, since sign-off takes twelve runs."""
+    def build(script):
+        for number, part in enumerate(parts):
+            if number:
+                script.drain()
+                script.comment("next part: %s" % part.__name__)
+                reset_block(script, "hresetn", 4, [], (0, REG_STATUS, False, 0))
+            part(script)
+    return build
+
+
 CASES = [
     ("workload", case_workload),
     ("routes", case_routes),
-    ("programs", case_programs),
+    ("programs", in_turn(case_programs, case_new_region)),
     ("ahb", case_ahb),
     ("backpressure", case_backpressure),
     ("r1_read_latency", case_read_latency),
     ("r2_tokens", case_tokens),
     ("r4_config_reset", case_config_reset),
-    ("r5_fabric_reset", case_fabric_reset),
+    ("r5_fabric_reset", in_turn(case_fabric_reset, case_reset_starts)),
     ("r6_start_in_reset", case_start_in_reset),
     ("r7_bank_conflict", case_bank_conflict),
-    ("r11_new_region", case_new_region),
-    ("r13_reset_starts", case_reset_starts),
     ("random", case_random),
 ]
 

@@ -43,6 +43,13 @@ the tile's ring edge, and a scalar start that arrives at that edge, are not
 checked by the bench, because it cannot place an ingress word at a given AHB
 edge.
 
+Sign-off's design check allows twelve bench runs, so commit 7a22b29's
+successor moved both cases into existing runs, each after a configuration
+reset: the new region into ``programs`` and the reset starts into
+``r5_fabric_reset``. The bench built from the RTL of dc15c35 fails
+``programs`` there (20 errors, the first the refused clear), and a
+plane_start reset mutant in tile 0, 4 or 7 fails ``r5_fabric_reset``.
+
 The tile's flow at 8542edd gave 24,124 cells after synthesis (24,122 before)
 and +3.9 ps of setup at SS in the flow's own final report. Sign-off's slack
 check on that layout gave +8.6 ps setup at SS and +6.9 ps hold at FF, with
