@@ -43,8 +43,8 @@ the tile's ring edge, and a scalar start that arrives at that edge, are not
 checked by the bench, because it cannot place an ingress word at a given AHB
 edge.
 
-Sign-off's design check allows twelve bench runs, so commit 7a22b29's
-successor moved both cases into existing runs, each after a configuration
+Sign-off's design check allows twelve bench runs, so commit d227677
+moved both cases into existing runs, each after a configuration
 reset: the new region into ``programs`` and the reset starts into
 ``r5_fabric_reset``. The bench built from the RTL of dc15c35 fails
 ``programs`` there (20 errors, the first the refused clear), and a
