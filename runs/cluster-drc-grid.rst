@@ -24,10 +24,21 @@ rebuilt on the tree of 4ec9c44 with that grid, and sign-off was run with
 ==========================  ====================  ====================
 figure                      cfbd9ad               dc15c35 grid
 ==========================  ====================  ====================
-V6.S.1-2-3 markers          about 560 a window    none in any window
-windows finished            24 of 533             see below
+V6.S.1-2-3 markers          about 560 a window    none
+windows finished            24 of 533             533 of 533
+rules judged that fail      V6.S.1-2-3            none
+run time of the check       not finished          5,268 s
 ==========================  ====================  ====================
 
-The drc-only run was started to see the windows over the tiles before the
-release run reached them. Its own verdict, and the release run's, are in the
-runs table and the README.
+The drc-only run failed on one item, which named the pending row of the
+top's DRC and asked for its removal:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 5268 s
+         fail pending/*: nothing fails under the pending row sw_cluster:drc: remove the row
+         note: the deck ran on 533 of the die's 2664 windows; --seed draws others
+         note: 638648 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The deck runs on a draw of 533 of the die's 2,664 windows, so the other
+windows were not checked by this run.
