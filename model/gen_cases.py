@@ -1263,6 +1263,60 @@ def clear_with_queued_starts(script):
     script.read(2, REG_STATUS)
 
 
+# level, its stride and the read count, with 1024 accesses in every write pass
+LONG_LOOP_LEVELS = ((0, 0x002, 1023), (1, 0x102, 895), (2, 0x3FE, 799))
+
+
+def long_loop(level, base, offset, stride, count):
+    """One active loop level. The other strides are odd, so a step taken at the wrong level
+    leaves the region and reads a word of the other one."""
+    fields = dict(base=base, offset=offset, stride0=0x155, stride1=0x0AB, stride2=0x2D3)
+    fields["stride%d" % level] = stride
+    fields["count%d" % level] = count
+    return Program(**fields)
+
+
+def case_long_loops(script):
+    """Each loop level runs alone past 767 in both generators of every tile, so bits 8 and 9
+    of i, j and k are set. Strides of twice an odd number make the even and the odd addresses
+    the two regions, so a read pass never meets the next write pass and both programs run at
+    full rate. A write pass of 1024 accesses covers its region twice, and only its second half
+    is read back. The budgets stop both programs after two passes, so a pass that ends early
+    or late changes the words at the egress and the status."""
+    cluster = script.model
+    script.pace(0, 0)
+    script.pass_size = None
+    script.emit("watchdog", 80000)
+    for row in ((0, 1, 2, 3), (7, 6, 5, 4)):
+        clear_routes(script)
+        script.comment("tiles %s" % " ".join(str(tile) for tile in row))
+        hops = []
+        channels = {}
+        for tile in row:
+            channel, into = path_into(cluster, tile, *used_by(hops))
+            _, out_of = path_out_of(cluster, tile, *used_by(hops + into))
+            hops += into + out_of
+            channels[tile] = channel
+        apply_hops(script, VECTOR, hops)
+
+        for level, stride, read_count in LONG_LOOP_LEVELS:
+            for tile in row:
+                base = (0x0C4 * tile + 0x100 * level + 0x010) & 0x3FE
+                script.control(tile, 0)
+                script.program(tile, "write", long_loop(level, base, 0x001, stride, 1023))
+                script.program(tile, "read", long_loop(level, base + 0x100, 0x1FF, stride, read_count))
+                state = cluster.tiles[tile]
+                script.budget(tile, state.write_passes + 2, state.read_passes + 2)
+            for tile in row:
+                script.control(tile, DOUBLE_BUFFERED)
+            for tile in row:
+                script.stream(VECTOR, channels[tile], 60 + tile, 2 * 1024)
+            script.drain(8000)
+            for tile in row:
+                script.poll(tile, REG_STATUS)
+    clear_routes(script)
+
+
 def case_reset_starts(script):
     script.pace(0, 0)
     script.pass_size = 8
@@ -1612,7 +1666,7 @@ def in_turn(*parts):
 CASES = [
     ("workload", case_workload),
     ("routes", case_routes),
-    ("programs", in_turn(case_programs, case_new_region)),
+    ("programs", in_turn(case_programs, case_new_region, case_long_loops)),
     ("ahb", case_ahb),
     ("backpressure", case_backpressure),
     ("r1_read_latency", case_read_latency),
