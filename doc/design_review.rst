@@ -54,10 +54,10 @@ covers it passes on the design.
        of 250 ps out and 300 ps in.
      - flat timing script across both levels, with every ring hop and mesh
        link reported
-     - closed: flat timing at commit 708c5bc gives at least +141.3 ps
-       setup and +70.5 ps hold on the ring hops and +482.7 ps and +23.5 ps on
-       the mesh links. The same run misses setup on one AHB input path, which
-       signoff/pending lists.
+     - closed: flat timing at commit 2561fc0 gives at least +150.7 ps
+       setup and +72.6 ps hold on the ring hops and +408.9 ps and +19.3 ps on
+       the mesh links. The same run misses hold by 2.1 ps on one AHB input
+       path inside the top, which signoff/pending lists.
    * - R4
      - ``hresetn`` alone cleared the routes but not the buffers and credits.
        The ingress adapters kept accepting about six words per network, and
@@ -104,10 +104,11 @@ covers it passes on the design.
      - Every budget is restated as the period less the outside delay, the
        uncertainty and the setup time, with the planned figures inside it.
      - sign-off port budgets at SS in func mode at both levels
-     - open: the top's sign-off at cfbd9ad holds every port budget in its
-       sdc check, but misses setup at SS by 20.7 ps on the AHB input
-       haddr[7]. The layout of be38e6d meets it by 33.9 ps in sign-off's
-       slack run. The tile's sign-off at 708c5bc passes.
+     - closed: the whole sign-off of the top at commit 11494e8 (layout of
+       2561fc0) holds every port budget and meets setup at SS by 31.0 ps and
+       hold at FF by 1.0 ps. The worst output is ``hrdata[16]`` with
+       +113.3 ps. The tile's sign-off at 2561fc0 passes with +5.4 ps and
+       +4.7 ps.
    * - R9
      - The macro Liberty charges 1.345 pJ on every clock edge whether or not
        the macro is enabled. With ungated macro clocks and 1.5 mW added per
@@ -119,9 +120,10 @@ covers it passes on the design.
        bump feed points.
      - sign-off power and IR drop at both levels with the workload's activity
      - closed: with the workload's activity and the gated macro clocks the
-       tile draws 21.9 mW (6.8 mW in the macros) and drops 0.197% on VDD and
-       0.213% on VSS of its 0.5% share at 708c5bc. The top drops 1.55% and
-       1.90% of its 2.5% share at its bump feed points at cfbd9ad.
+       tile draws 21.65 mW (6.83 mW in the macros) and drops 0.199% on VDD and
+       0.223% on VSS of its 0.5% share in its sign-off at 2561fc0. The top
+       draws 189.5 mW and drops 1.54% and 1.88% of its 2.5% share at its
+       bump feed points in its sign-off at 11494e8.
    * - R10
      - Rows in the 12 um vertical channels are shorter than the 14 um at which
        the tap step places taps, so repeaters placed there for AHB, clock or
@@ -132,8 +134,8 @@ covers it passes on the design.
        placement blockage, and any cell there gets a tap by script.
      - sign-off early tap check on the top's placed DEF, and the floorplan
        check script
-     - closed: the tap check and the floorplan check pass on the placed
-       top at commit 708c5bc
+     - closed: sign-off's placement check (taps included) and the floorplan
+       check pass on the top at commit 11494e8 (layout of 2561fc0)
 
 
 Second reading
@@ -141,7 +143,8 @@ Second reading
 
 A second reading of the plan against the requirements gave three more cases.
 Each was checked on the design as it stood. R11 failed there and was fixed,
-and R12 and R13 were already handled by the design.
+and R12 and R13 were already handled by the design, so only tests were
+added for them.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +168,9 @@ and R12 and R13 were already handled by the design.
        ERROR otherwise. The compiler writes it before a region's first run.
      - testbench ``+test=programs``, its second part after a configuration
        reset
-     - open: the run is being added
+     - closed: the part fails on the RTL before the clear (region B read
+       region A's words) and passes from commit c1bf44d, in both levels'
+       sign-off at 2561fc0
    * - R12
      - Port delays counted from the clock at the north pin left about 20 ps
        for the clock's insertion delay, so the AHB and south-edge budgets
@@ -179,7 +184,11 @@ and R12 and R13 were already handled by the design.
        built tree at every corner.
      - sign-off slack and clocks checks of the top at SS, TT and FF, and
        flat timing across both levels
-     - open: the top's whole sign-off has not run on the final layout
+     - closed for the top's sign-off at commit 11494e8: every port path
+       meets setup and hold at every corner, and the port registers lie
+       within 24.7 ps of the mean arrival (limit 50 ps). Flat timing reads
+       the reference across both levels and misses hold by 2.1 ps on
+       ``hresetn``, listed in signoff/pending.
    * - R13
      - The fabric reset table did not list the pending-start count. Starts
        that had arrived before a reset were used after it, and the read
@@ -189,5 +198,7 @@ and R12 and R13 were already handled by the design.
        the completion-token state, as the reset table states.
      - testbench ``+test=r5_fabric_reset``, its second part after a
        configuration reset
-     - open: the run is being added
+     - closed: the part passes in both levels' sign-off at 2561fc0, and
+       fails on a copy of the RTL whose fabric reset keeps the pending
+       count
 

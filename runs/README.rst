@@ -152,3 +152,25 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,953 die
      - cluster-drc-grid
+   * - release, clear command and long-loop bench
+     - 2561fc0
+     - sw_tile
+     - whole sign-off, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 23,412 die
+     - release-2561fc0, tile-new-region
+   * - release, spread V6 cuts
+     - 2561fc0 (signed at 11494e8)
+     - sw_cluster
+     - whole sign-off, SIGNOFF PASS; flat timing misses hold by 2.1 ps
+     - +31.0
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 257,954 die
+     - release-2561fc0, cluster-drc-grid

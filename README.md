@@ -18,68 +18,72 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The tile `sw_tile` has SIGNOFF PASS at commit 708c5bc, from
-`signoff run signoff/sw_tile.toml` on a clean checkout of that commit. The
-top `sw_cluster` went through a whole sign-off run on the layout of that
-commit with the DEF export of commit cfbd9ad. Every check that had finished
-when this commit was made passed except slack, which missed setup at SS by
-20.7 ps on two endpoints of one AHB input path. Its static drop was 1.55% on
-VDD and 1.90% on VSS against the top's 2.5% share. The DRC deck, which covers
-533 windows of the top, had not finished, and the levels, goals and record
-checks come after it, so the top has no verdict yet. A later layout (commit
-be38e6d) that lets the top's repair use SLVT passes sign-off's slack and
-electrical checks (setup +33.9 ps at SS, hold +6.7 ps at FF), and its whole
-sign-off has not been run.
+Both levels are signed off. `sw_tile` and `sw_cluster` each have SIGNOFF
+PASS from whole runs of `make signoff` on a clean checkout of commit 2561fc0
+(the top's run on commit 11494e8, which changed only `signoff/pending` and
+run records), recorded in [runs/release-2561fc0.rst](runs/release-2561fc0.rst).
+The figures below come from those runs unless a row names another.
+
+Commit f3cd655 then added a third part to the bench run `programs`, because
+the top's mutation run left one survivor (bit 8 of a loop counter stuck at
+0). Sign-off's bench, coverage and mutants checks pass at that commit on both
+levels, with 30 of 30 mutants caught, and the whole runs were not repeated
+there. The layout and RTL are unchanged since 2561fc0.
 
 Closed: the full-size RTL and its twelve-run testbench, with 100% line and
-branch coverage and every mutant of the draw caught at both levels; the
-Murphi models of the link protocol and the hop pipeline; both levels placed,
-routed and streamed to GDS on the designed floorplan; the tile's whole
-sign-off; the project's own checks of the floorplan, targets and scan chains,
-the scan shift through all 140 chains and the four-state run; design review
-findings R1 to R7 and R10 (doc/design_review.rst); the hand-off views built
-by `make handoff`. RTL freeze is declared at commit 0a6afa2.
+branch coverage at both levels; the Murphi models of the link protocol and
+the hop pipeline; both levels placed, routed and streamed to GDS on the
+designed floorplan; the whole sign-off of both levels; the project's own
+checks of the floorplan, targets and scan chains, the scan shift through all
+140 chains and the four-state run; design review findings R1 to R13
+(doc/design_review.rst), among them the clear command that starts a new
+region on a tile; the hand-off views built by `make handoff`. RTL freeze is
+declared at commit 0a6afa2, and the two RTL changes since, both for a failing
+bench run, are listed in the specification.
 
-Open: the items in `signoff/pending`, and these:
+Open: the item in `signoff/pending`, and these:
 
-- The AHB input path `haddr[7]` to `u_ahb.hresp` missed setup at SS by
-  20.7 ps in the top's sign-off and by 23.1 ps in flat timing across both
-  levels at commit 708c5bc (runs/cluster-ahb-input.rst). The fix is in the
-  layout of be38e6d, checked by sign-off's slack run only.
+- Flat timing across both levels misses hold by 1.0 ps at SS and 2.1 ps at
+  FF on `hresetn` into the slave's `hresp` register, which the top's own
+  sign-off meets by 2.5 ps and 1.0 ps. No fix has been tried yet.
 - The fakeram7_128x64 cell in the merged GDS is empty, because the kit ships
   only an abstract of the macro. Every read-cycle and power figure that rests
   on its typical-only Liberty is an estimate.
-- The tile's ring read path passes with 8.8 ps at SS and depends on a later
-  clock on the ring's read-data registers (runs/tile-ring-path.rst).
-
-The figures below come from commit 708c5bc, and the top's sign-off figures
-from cfbd9ad, which has the same layout, unless a row says otherwise.
+- The tile's setup margin at SS is 5.4 ps (a mesh input into its buffer), and
+  the ring input paths sit close to it (runs/tile-ring-path.rst).
+- A plane_start reset mutant in a write generator cannot be shown by any
+  legal input, because the fabric reset empties the write buffer and a write
+  never issues in the first cycle after it. Sign-off has not drawn it.
+- The top's DRC deck runs on a draw of 533 of the die's 2,664 windows of
+  10 um, so the rest of the top was not checked by it.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, SS, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +8.8 ps at SS, hold +7.4 ps at FF; top: setup -20.7 ps at SS (2 endpoints), +33.9 ps at be38e6d; flat: -23.1 ps setup, +1.8 ps hold | sign-off of each level, `make flat-timing` |
-| scan shift, own mode | 10 ns | tile: setup +4.37 ns at SS; top: setup +0.96 ns at SS at be38e6d | sign-off of each level |
-| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 429 to 444, top 12 of 544 to 555; all 140 flush | `make scan`, `scripts/check_floorplan.py` |
-| south-edge channels | input 350 ps, output 400 ps | met: the sdc check holds both budgets and every south-edge path has positive slack | sign-off of sw_cluster |
-| AHB-Lite | 550 ps each way | input -20.7 ps at SS (`haddr[7]`), +33.9 ps at be38e6d; output +96.3 ps (`hrdata[22]`) at be38e6d | sign-off of sw_cluster |
-| SLVT share | at most 35% of cells | tile 5.1%, top 0.0%, all levels 4.3% | `scripts/check_targets.py` |
-| tile utilization | 46% at the start | 45.8% at the floorplan, 48.2% routed | `scripts/check_targets.py` |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +5.4 ps at SS, hold +4.7 ps at FF; top: setup +31.0 ps at SS, hold +1.0 ps at FF; flat: setup +18.7 ps, hold -2.1 ps | sign-off of each level, `make flat-timing` |
+| scan shift, own mode | 10 ns | tile: setup +4.68 ns at SS; top: +0.95 ns at SS | sign-off of each level |
+| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 555; all 140 flush | `make scan`, `scripts/check_floorplan.py` |
+| south-edge channels | input 350 ps, output 400 ps | met at every corner; worst setup +31.0 ps (`ingress1_scalar_valid`) | sign-off of sw_cluster |
+| AHB-Lite | 550 ps each way | met at every corner; output +113.3 ps (`hrdata[16]`), input hold +1.0 ps at FF (`hresetn`) | sign-off of sw_cluster |
+| port registers against the mean clock arrival | 50 ps | tile 7.2 ps, top 24.7 ps at SS | sign-off clocks check |
+| SLVT share | at most 35% of cells | tile 8.7%, top 0.5%, all levels 7.5% | `scripts/check_targets.py` |
+| tile utilization | 46% at the start | 45.9% at the floorplan, 48.2% routed | `scripts/check_targets.py` |
 | channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` |
 | routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check |
-| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: VDD 0.197%, VSS 0.213%; top: VDD 1.55%, VSS 1.90% at the bump feed points | sign-off ir check |
-| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,122, top 21,000 | sign-off size check, synthesis |
+| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: VDD 0.199%, VSS 0.223%; top: VDD 1.54%, VSS 1.88% at the bump feed points | sign-off ir check |
+| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,518 | sign-off size check, synthesis |
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles | bench `r1_read_latency` |
 | edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload` |
 | slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
-| read cycle at SS | positive slack | 540.4 to 557.0 ps (estimate) | `scripts/bank_map.py` |
-| tile power, workload | none stated | 21.9 mW, 6.8 mW of it in the macros | sign-off power check |
+| read cycle at SS | positive slack | 525.5 to 572.2 ps (estimate) | `scripts/bank_map.py` |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check |
+| power, workload | none stated | tile 21.65 mW (6.83 mW in the macros), top 189.5 mW | sign-off power check |
 
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
-specification gives the corrected size. The routed tile has 29,915 cells and
-the whole cluster 282,759 with buffers, clock tree and hold cells, and 128
+specification gives the corrected size. The routed tile has 30,113 cells and
+the whole cluster 284,361 with buffers, clock tree and hold cells, and 128
 macros.
 
 ## Bank map
@@ -87,16 +91,16 @@ macros.
 Each logical bank of the tensor buffer is two fakeram7_128x64 macros deep
 and two wide. The full table with the macros' places is
 [doc/bank_map.rst](doc/bank_map.rst), generated by `scripts/bank_map.py`
-from the routed tile. Slack is the worst setup slack from the macro clock
-through `rd_out` to the bank's read-data register at SS, an estimate because
-the macro Liberty is typical only.
+from the routed tile of commit 2561fc0. Slack is the worst setup slack from
+the macro clock through `rd_out` to the bank's read-data register at SS, an
+estimate because the macro Liberty is typical only.
 
 | bank | words | deep half 0 (bit 7 = 0) | deep half 1 (bit 7 = 1) | slack half 0 / half 1 |
 | --- | --- | --- | --- | --- |
-| 0 | 0 to 255 | `u_bank0.u_half0.u_ram_low`, `u_ram_high` | `u_bank0.u_half1.u_ram_low`, `u_ram_high` | 557.0 / 554.6 ps |
-| 1 | 256 to 511 | `u_bank1.u_half0.u_ram_low`, `u_ram_high` | `u_bank1.u_half1.u_ram_low`, `u_ram_high` | 548.9 / 547.7 ps |
-| 2 | 512 to 767 | `u_bank2.u_half0.u_ram_low`, `u_ram_high` | `u_bank2.u_half1.u_ram_low`, `u_ram_high` | 551.8 / 546.6 ps |
-| 3 | 768 to 1023 | `u_bank3.u_half0.u_ram_low`, `u_ram_high` | `u_bank3.u_half1.u_ram_low`, `u_ram_high` | 544.0 / 540.4 ps |
+| 0 | 0 to 255 | `u_bank0.u_half0.u_ram_low`, `u_ram_high` | `u_bank0.u_half1.u_ram_low`, `u_ram_high` | 525.5 / 525.8 ps |
+| 1 | 256 to 511 | `u_bank1.u_half0.u_ram_low`, `u_ram_high` | `u_bank1.u_half1.u_ram_low`, `u_ram_high` | 562.3 / 557.0 ps |
+| 2 | 512 to 767 | `u_bank2.u_half0.u_ram_low`, `u_ram_high` | `u_bank2.u_half1.u_ram_low`, `u_ram_high` | 533.4 / 526.9 ps |
+| 3 | 768 to 1023 | `u_bank3.u_half0.u_ram_low`, `u_ram_high` | `u_bank3.u_half1.u_ram_low`, `u_ram_high` | 571.8 / 572.2 ps |
 
 `u_ram_low` holds bits 63:0 and `u_ram_high` bits 127:64; all instances are
 below `u_buffer` in `sw_tile`.
