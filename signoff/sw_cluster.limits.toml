@@ -55,3 +55,8 @@ min = 64.0
 [[goal]]
 figure = "bench_slowest_output_vectors_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: four tile columns and two rows at 46%, 12 um channels, south strip
+[[goal]]
+figure = "die_area_um2"
+max = 259000

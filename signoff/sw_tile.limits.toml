@@ -19,3 +19,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: core from the frozen netlist at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23500
