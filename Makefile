@@ -23,7 +23,7 @@ build:
 	mkdir -p build
 
 .PHONY: ci-function-tile ci-function-cluster
-.PHONY: layout-picture
+.PHONY: layout-picture tile-picture
 .PHONY: all model views signoff signoff-tile signoff-cluster own-checks check-floorplan check-targets check-negative ci ci-function ci-flow ci-early ci-floorplan
 
 all: tile-views cluster
@@ -55,6 +55,7 @@ check-negative:
 	python3 tests/scan_shift_negative.py
 	python3 tests/xcheck_negative.py
 	python3 tests/flat_timing_negative.py
+	python3 tests/unit_size_negative.py
 
 own-checks: check-floorplan check-targets scan xcheck flat-timing
 
@@ -62,6 +63,13 @@ own-checks: check-floorplan check-targets scan xcheck flat-timing
 layout-picture: cluster-final
 	LAYOUT_DEF=build/sw_cluster/final.def LAYOUT_PICTURE=doc/layout.png TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 		PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -exit flow/sw_cluster/picture.tcl > build/layout_picture.log 2>&1
+
+# the specification's picture of the routed tile, 800 pixels wide
+TILE_PICTURE_DEF := $(TILE_BUILD)/final.def
+
+tile-picture: $(TILE_PICTURE_DEF)
+	LAYOUT_DEF=$(TILE_PICTURE_DEF) LAYOUT_PICTURE=doc/tile.png PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -threads 4 -exit flow/sw_tile/picture.tcl > build/tile_picture.log 2>&1
 
 # continuous integration: function, the tile flow to global placement with
 # its equivalence check, early constraint checks, and the floorplan rules

@@ -10,17 +10,27 @@ HANDOFF_TILE_RESULTS := build/sw_tile/results/asap7/sw_tile/base
 HANDOFF_CLUSTER_RESULTS := build/sw_cluster/results/asap7/sw_cluster/base
 HANDOFF_TILE_VIEWS := build/sw_tile/views
 
+HANDOFF_TILE_MODELS := sw_tile.lef $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).lib)
+HANDOFF_TILE_COPIES := sw_tile.v $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).spef)
+HANDOFF_BANK_MAP_DOC := doc/bank_map.rst
+HANDOFF_LIBERTY_MODEL := $(HANDOFF_DIR)/sw_cluster_slow.lib
+HANDOFF_LIBERTY_PORTS := ingress1_scalar_valid egress0_vector_valid haddr[7] hresp hrdata[16]
+
 # The flows' own targets come first. With HANDOFF_FLOW empty the views are
 # taken from the databases as they stand, and no stage is run again.
 HANDOFF_FLOW ?= tile-views cluster-gds
 
-.PHONY: handoff handoff-views handoff-bank-map handoff-check
+.PHONY: handoff handoff-views handoff-bank-map handoff-check handoff-liberty-check
 
-handoff: handoff-views handoff-bank-map handoff-check
+handoff: handoff-views handoff-bank-map handoff-check handoff-liberty-check
 
 # cluster views, one session a corner and one a mode
 handoff-views: $(HANDOFF_FLOW)
 	mkdir -p $(HANDOFF_LOGS)
+	for view in $(HANDOFF_TILE_MODELS) $(HANDOFF_TILE_COPIES); do \
+		test $(HANDOFF_TILE_VIEWS)/$$view -nt $(HANDOFF_TILE_RESULTS)/6_final.odb || \
+			{ echo "handoff: tile view $$view is missing or older than the routed tile"; exit 1; }; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
 		VIEW_CORNER=$$corner LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) \
 		TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_SDC=constraints/sw_cluster.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -32,9 +42,8 @@ handoff-views: $(HANDOFF_FLOW)
 		$(call handoff_script,flow/sw_cluster/views.tcl,$(HANDOFF_LOGS)/sdc_$$mode.log) || exit 1; \
 	done
 	cp $(HANDOFF_CLUSTER_RESULTS)/6_final.gds $(HANDOFF_DIR)/sw_cluster.gds
-	cp $(HANDOFF_TILE_VIEWS)/sw_tile.v $(HANDOFF_DIR)/sw_tile.v
-	for corner in $(HANDOFF_CORNERS); do \
-		cp $(HANDOFF_TILE_VIEWS)/sw_tile_$$corner.spef $(HANDOFF_DIR)/sw_tile_$$corner.spef || exit 1; \
+	for view in $(HANDOFF_TILE_COPIES); do \
+		cp $(HANDOFF_TILE_VIEWS)/$$view $(HANDOFF_DIR)/$$view || exit 1; \
 	done
 	cp doc/pin_order.csv $(HANDOFF_DIR)/pin_order.csv
 
@@ -44,8 +53,7 @@ handoff-bank-map: $(HANDOFF_FLOW)
 	READ_CYCLE_COMMAND="$(read_cycle_session)" python3 scripts/bank_map.py \
 		--db $(HANDOFF_TILE_RESULTS)/6_final.odb --spef $(HANDOFF_TILE_RESULTS)/6_final.spef \
 		--sdc constraints/sw_tile.sdc --platform $(PLATFORM_DIR) --work $(HANDOFF_LOGS)/bank_map \
-		--rst doc/bank_map.rst
-	cp doc/bank_map.rst $(HANDOFF_DIR)/bank_map.rst
+		--rst $(HANDOFF_DIR)/bank_map.rst
 
 # read-back of every view in the open tools
 define handoff_lef_check
@@ -64,6 +72,40 @@ puts [format "lef: %s %.3f x %.3f um, %d signal pins, %d supply pins, %d obstruc
   [expr {[$$master getWidth] / double($$dbu)}] [expr {[$$master getHeight] / double($$dbu)}] \
   $$signals $$supplies [llength [$$master getObstructions]]]
 if {$$signals != $$::env(HANDOFF_PORTS) || $$supplies < 2} { error "lef pins do not match the netlist's $$::env(HANDOFF_PORTS) ports" }
+
+# south-edge pin order against the abstract's pins
+set south {}
+foreach term [$$master getMTerms] {
+  if {[$$term getSigType] ni {POWER GROUND} && [[$$term getBBox] yMin] == 0} {
+    lappend south [$$term getName]
+  }
+}
+set order [open $(HANDOFF_DIR)/pin_order.csv]
+set previous {}
+set rows 0
+foreach line [split [read $$order] \n] {
+  if {$$line eq "" || [string match #* $$line] || [string match index,* $$line]} {
+    continue
+  }
+  lassign [split $$line ,] index channel slot name direction
+  set term [$$master findMTerm $$name]
+  if {$$index != $$rows || $$term eq "NULL"} {
+    error "pin order row $$rows ($$line) is out of sequence or names no pin of the abstract"
+  }
+  if {$$name ni $$south || [string tolower [$$term getIoType]] ne $$direction} {
+    error "$$name is not a south-edge $$direction in the abstract"
+  }
+  set box [$$term getBBox]
+  set x [expr {([$$box xMin] + [$$box xMax]) / 2}]
+  if {$$previous ne "" && $$x <= $$previous} {
+    error "$$name is not east of the pin before it in the order"
+  }
+  set previous $$x
+  incr rows
+}
+close $$order
+puts "pin order: $$rows rows, west to east along the south edge, [llength $$south] south pins in the abstract"
+if {$$rows != [llength $$south]} { error "the order has $$rows pins and the abstract's south edge [llength $$south]" }
 endef
 
 define handoff_timing_check
@@ -130,6 +172,7 @@ foreach corner {$(HANDOFF_CORNERS)} {
 # tile netlist and parasitics
 read_verilog $(HANDOFF_DIR)/sw_tile.v
 link_design sw_tile
+puts "netlist: sw_tile [llength [get_ports *]] ports, [llength [get_cells -filter ref_name==fakeram7_128x64 *]] macros"
 foreach corner {$(HANDOFF_CORNERS)} {
   read_spef $(HANDOFF_DIR)/sw_tile_$$corner.spef
   check_annotation "sw_tile $$corner"
@@ -139,14 +182,23 @@ endef
 handoff-check: handoff-views handoff-bank-map
 	$(file > $(HANDOFF_LOGS)/check_lef.tcl,$(handoff_lef_check))
 	$(file > $(HANDOFF_LOGS)/check_timing.tcl,$(handoff_timing_check))
-	sta -no_init -exit $(HANDOFF_LOGS)/check_timing.tcl > $(HANDOFF_LOGS)/check_timing.log 2>&1
+	sta -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_LOGS)/check_timing.tcl > $(HANDOFF_LOGS)/check_timing.log 2>&1
 	grep -E "^(netlist|sdc|spef|liberty)" $(HANDOFF_LOGS)/check_timing.log
 	HANDOFF_PORTS=$$(grep -m1 "^netlist" $(HANDOFF_LOGS)/check_timing.log | awk '{print $$3}') \
-		openroad -no_init -exit $(HANDOFF_LOGS)/check_lef.tcl > $(HANDOFF_LOGS)/check_lef.log 2>&1
-	grep "^lef" $(HANDOFF_LOGS)/check_lef.log
-	python3 -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-		top = layout.top_cell(); tile = layout.cell('sw_tile'); \
-		tiles = [i for i in top.each_inst() if i.cell.name == 'sw_tile']; \
-		print(f'gds: top {top.name}, {len(tiles)} sw_tile, {len(layout.top_cells())} top cells'); \
-		sys.exit(top.name != 'sw_cluster' or len(tiles) != int(sys.argv[2]) or tile.bbox().empty())" \
-		$(HANDOFF_DIR)/sw_cluster.gds $$(grep -m1 "^netlist" $(HANDOFF_LOGS)/check_timing.log | awk '{print $$5}')
+		openroad -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_LOGS)/check_lef.tcl > $(HANDOFF_LOGS)/check_lef.log 2>&1
+	grep -E "^(lef|pin order)" $(HANDOFF_LOGS)/check_lef.log
+	python3 scripts/check_handoff.py gds --gds $(HANDOFF_DIR)/sw_cluster.gds \
+		--tiles $$(grep -m1 "^netlist: sw_cluster" $(HANDOFF_LOGS)/check_timing.log | awk '{print $$5}') \
+		--macros $$(grep -m1 "^netlist: sw_tile" $(HANDOFF_LOGS)/check_timing.log | awk '{print $$5}')
+	python3 scripts/check_handoff.py bank-map --bank-map $(HANDOFF_DIR)/bank_map.rst --netlist $(HANDOFF_DIR)/sw_tile.v
+	$(if $(HANDOFF_BANK_MAP_DOC),cp $(HANDOFF_DIR)/bank_map.rst $(HANDOFF_BANK_MAP_DOC))
+
+# slow model's port arcs against the routed top
+handoff-liberty-check: handoff-views
+	mkdir -p $(HANDOFF_LOGS)
+	PORT_TIMING_PORTS="$(HANDOFF_LIBERTY_PORTS)" PORT_TIMING_RESULTS=$(HANDOFF_LOGS)/port_timing.tsv \
+		LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF_CLUSTER_RESULTS)/6_final.spef \
+		TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_SDC=constraints/sw_cluster.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(call handoff_script,flow/sw_cluster/port_timing.tcl,$(HANDOFF_LOGS)/port_timing.log)
+	python3 scripts/liberty_check.py --model $(HANDOFF_LIBERTY_MODEL) --routed $(HANDOFF_LOGS)/port_timing.tsv \
+		--rst $(HANDOFF_DIR)/liberty_check.rst $(foreach port,$(HANDOFF_LIBERTY_PORTS),'$(port)')
