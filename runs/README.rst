@@ -174,3 +174,25 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-2561fc0, cluster-drc-grid
+   * - memory change, bench checks
+     - ade8d93
+     - sw_tile
+     - RTL bench only (design, bench)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - memory-change
+   * - memory change, bench checks
+     - ade8d93
+     - sw_cluster
+     - RTL bench only (design, bench, goals)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - memory-change

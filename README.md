@@ -105,6 +105,8 @@ estimate because the macro Liberty is typical only.
 `u_ram_low` holds bits 63:0 and `u_ram_high` bits 127:64; all instances are
 below `u_buffer` in `sw_tile`.
 
+The bench's latency and throughput checks on the rebanked buffer are recorded in [runs/memory-change.rst](runs/memory-change.rst).
+
 ## South-edge pin order
 
 The 1,312 south-edge pins follow the compute cluster's order, channel 0 at
@@ -133,7 +135,7 @@ The project needs these tools on the path:
 | `make signoff` | both levels, sign-off of each, and the project's own checks |
 | `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks |
 | `make check-negative` | each own check on a damaged input, which it must fail |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the slow Liberty model's port arcs against the routed top in `liberty_check.rst` |
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a larger disk.
@@ -149,7 +151,7 @@ a link to a larger disk.
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, views and hand-off scripts |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and open items |
-| `scripts/` | pin order, bank map, own checks, content stamps |
+| `scripts/` | pin order, bank map, hand-off read-back and Liberty check, own checks, content stamps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, design review, models, integration |
 | `runs/` | the runs table and a record of each run that decided something |
