@@ -20,7 +20,7 @@ TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/sw_tile_typical.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/sw_tile_fast.lib
 TILE_GDS ?= build/sw_tile/results/asap7/sw_tile/base/6_final.gds
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-place cluster-equiv cluster-cts cluster-route cluster-final cluster-gds cluster-reports CLUSTER_FORCE
+.PHONY: cluster-clock-report cluster cluster-synth cluster-floorplan cluster-place cluster-equiv cluster-cts cluster-route cluster-final cluster-gds cluster-reports CLUSTER_FORCE
 
 cluster: cluster-final cluster-gds
 
@@ -90,7 +90,8 @@ cluster-equiv: $(CLUSTER_EQUIV)/equiv.log
 
 # clock tree
 $(CLUSTER_STAMPS)/cts: $(CLUSTER_STAMPS)/place CLUSTER_FORCE
-	@$(STAMP) $@ $< $(CLUSTER_CONFIG) flow/sw_cluster/cts.tcl
+	@$(STAMP) $@ $< $(CLUSTER_CONFIG) $(addprefix flow/sw_cluster/,cts_prepare.tcl clock_cells.tcl clock_trunk.tcl clock_balance.tcl cts.tcl) \
+	  $(foreach corner,slow typical fast,$(TILE_VIEWS)/sw_tile_$(corner).insertion)
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts | $(CLUSTER_RESULTS)/3_place.odb
 	$(call cluster_flow,clean_cts do-cts)
@@ -99,7 +100,7 @@ cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 
 # routing
 $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/cts CLUSTER_FORCE
-	@$(STAMP) $@ $< $(CLUSTER_CONFIG)
+	@$(STAMP) $@ $< $(CLUSTER_CONFIG) $(addprefix flow/sw_cluster/,clock_cells.tcl clock_balance.tcl route_repair.tcl route_hold.tcl)
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route | $(CLUSTER_RESULTS)/4_cts.odb
 	$(call cluster_flow,clean_route do-route)
@@ -141,3 +142,11 @@ $(CLUSTER_BUILD)/place.png: $(CLUSTER_BUILD)/place.def
 cluster-reports: $(CLUSTER_BUILD)/place_timing_func.rpt $(CLUSTER_BUILD)/place_timing_shift.rpt $(CLUSTER_BUILD)/place.png
 
 CLUSTER_FORCE:
+
+# clock arrival by unit and hold buffers by the ends they join, on the routed top
+$(CLUSTER_BUILD)/clock_report_%.rpt: $(CLUSTER_RESULTS)/6_final.odb flow/sw_cluster/clock_report.tcl
+	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_RESULTS)/6_final.spef CLUSTER_SDC=$(CLUSTER_SDC) \
+	  TILE_VIEWS=$(TILE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call cluster_script,flow/sw_cluster/clock_report.tcl,$@)
+
+cluster-clock-report: $(CLUSTER_BUILD)/clock_report_slow.rpt $(CLUSTER_BUILD)/clock_report_fast.rpt

@@ -76,18 +76,45 @@ export POST_RESIZE_TCL = $(CLUSTER_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
+# The tree builder clocks the top's own registers from a head at their
+# centre. The tiles hang on a trunk of their own from the north clock pin,
+# and delay buffers balance the two against the tile's insertion delay.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
-# Clusters of 30 sinks keep the tree shallow, so that less latency lies
-# outside the shared trunk and fewer hold buffers are needed at the tile ports.
-export CTS_ARGS = -max_skew 30 -distance_between_buffers 100 -sink_clustering_size 30
-# Input delays count from the register nearest the mean clock arrival, which
-# sign-off picks again on the routed layout. The wide hold margin covers the
-# distance between its pick and the flow's.
-export HOLD_SLACK_MARGIN = 70
+export CLOCK_CELLS_TCL = $(CLUSTER_FLOW)/clock_cells.tcl
+export CLOCK_TRUNK_TCL = $(CLUSTER_FLOW)/clock_trunk.tcl
+export CLOCK_BALANCE_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
+export TILE_VIEWS
+export CLOCK_CORNERS = $(CORNERS)
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# The top's registers are clocked 25 ps ahead of the tiles' registers. Each
+# tile output feeds every entry of an egress buffer, where a hold fix costs a
+# cell for each entry, and each tile input takes a single cell.
+export CLOCK_TOP_LEAD = 25
+# With a tighter skew limit the tree builder kept a reserve for deliberate
+# skew and grew ten levels and 530 ps deep. At 80 ps it is five levels and
+# about 300 ps deep, with 25 ps of skew.
+export CTS_ARGS = -clk_nets clock_registers -max_skew 80 -sink_clustering_size 30 \
+  -buf_list {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 export SETUP_SLACK_MARGIN = 20
 
 # routing
+# Hold is repaired after a first global route, with the port budgets' reference
+# register picked again on its estimates. The margin covers the difference
+# between those estimates and extraction on a data path. The routed top is
+# checked again on extracted parasitics, and its last misses get cells of
+# their own before it is routed again.
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = 15
+export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_hold.tcl
+export ROUTED_HOLD_MARGIN = 3
+export CLUSTER_PORT_DELAYS = hresetn
+export CLUSTER_PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final.tcl

@@ -30,6 +30,11 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_spef $view_dir/sw_tile_$corner.spef
+
+# insertion delay, which the top's clock trunk matches
+set insertion [open $view_dir/sw_tile_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival clk]]
+close $insertion
 write_timing_model -library_name sw_tile_$corner $view_dir/sw_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/sw_tile.lef
