@@ -41,7 +41,13 @@ if {[llength $typical_only]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set outside [at_mean_arrival clk]
+# The flat timing of both levels names the register that the top's own
+# sign-off counted from, so that the tiles' registers do not move it.
+if {[info exists ::env(CLUSTER_REFERENCE_PIN)]} {
+  set outside [list -clock clk -reference_pin [get_pins $::env(CLUSTER_REFERENCE_PIN)]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # south edge channels
 set channel_inputs [get_ports {ingress*_data* ingress*_valid egress*_ready}]

@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -51,6 +52,7 @@ def run_session(tool, script, work, mode, corner, inputs, extra_sdc):
         "FLAT_CLUSTER_SPEF": inputs["cluster_spef"][corner],
         "FLAT_SDC": inputs["sdc"],
         "FLAT_EXTRA_SDC": " ".join(extra_sdc),
+        "CLUSTER_REFERENCE_PIN": inputs["reference"][(mode, corner)],
     })
     log = os.path.join(folder, "session.log")
     with open(log, "w") as handle:
@@ -118,6 +120,8 @@ def main():
     parser.add_argument("--tile-signoff", help="a sign-off OUT folder of the tile, in place of the flow's files")
     parser.add_argument("--cluster-signoff", help="a sign-off OUT folder of the top")
     parser.add_argument("--sdc", default="constraints/sw_cluster.sdc")
+    parser.add_argument("--reference", default="build/signoff/sw_cluster/timing",
+                        help="the top's sign-off timing folder, whose constraints name the port reference register")
     parser.add_argument("--extra-sdc", action="append", default=[])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
@@ -148,6 +152,19 @@ def main():
         files += [inputs["tile_spef"][corner], inputs["cluster_spef"][corner]]
         lefs, libraries = platform_files(arguments.platform, corner)
         files += lefs + libraries
+    # port budgets count from the register that the top's sign-off picked
+    inputs["reference"] = {}
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            effective = os.path.join(arguments.reference, mode, CORNERS[corner], "effective.sdc")
+            found = None
+            if os.path.isfile(effective):
+                with open(effective) as handle:
+                    found = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", handle.read())
+            if not found:
+                print(f"flat timing: no port reference register in {effective}", file=sys.stderr)
+                return 1
+            inputs["reference"][(mode, corner)] = found.group(1)
     missing = sorted(set(path for path in files if not os.path.isfile(path)))
     if missing:
         print("flat timing: cannot read " + ", ".join(missing), file=sys.stderr)
@@ -209,6 +226,8 @@ def main():
     # report
     lines = ["flat timing of sw_cluster with eight sw_tile copies",
              f"tile {inputs['tile_netlist']}", f"top {inputs['cluster_netlist']}"]
+    for (mode, corner), pin in sorted(inputs["reference"].items()):
+        lines.append(f"port reference in {mode} at {corner}: {pin}, as the top's sign-off picked it")
     for corner in arguments.corners:
         lines.append(f"parasitics at {corner}: tile {inputs['tile_spef'][corner]}, "
                      f"top {inputs['cluster_spef'][corner]}")
