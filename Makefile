@@ -35,10 +35,12 @@ model:
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/sw_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_tile
 
-signoff-cluster: cluster
+# The top's sign-off reads the tile's, and the flat timing reads the top's.
+signoff-cluster: cluster signoff-tile
 	$(SIGNOFF) run signoff/sw_cluster.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_cluster
 
-signoff: signoff-tile signoff-cluster own-checks
+signoff: signoff-tile signoff-cluster
+	$(MAKE) --no-print-directory own-checks
 
 # the project's own checks of what sign-off does not measure
 check-floorplan: tile-place cluster-place
