@@ -35,11 +35,18 @@ model:
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/sw_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_tile
 
-# The top's sign-off reads the tile's, and the flat timing reads the top's.
-signoff-cluster: cluster signoff-tile
+# the top's sign-off reads the tile's
+signoff-cluster: cluster
 	$(SIGNOFF) run signoff/sw_cluster.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_cluster
 
-signoff: signoff-tile signoff-cluster
+# The top is synthesized against the tile's timing views, so each step is a
+# make of its own, which reads the views that the step before it wrote. The
+# tile's sign-off runs beside the top's layout, and the flat timing reads the
+# top's sign-off.
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory -j 2 signoff-tile cluster
+	$(MAKE) --no-print-directory signoff-cluster
 	$(MAKE) --no-print-directory own-checks
 
 # the project's own checks of what sign-off does not measure
