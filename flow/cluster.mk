@@ -149,4 +149,4 @@ $(CLUSTER_BUILD)/clock_report_%.rpt: $(CLUSTER_RESULTS)/6_final.odb flow/sw_clus
 	  TILE_VIEWS=$(TILE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call cluster_script,flow/sw_cluster/clock_report.tcl,$@)
 
-cluster-clock-report: $(CLUSTER_BUILD)/clock_report_slow.rpt $(CLUSTER_BUILD)/clock_report_fast.rpt
+cluster-clock-report: $(foreach corner,slow typical fast,$(CLUSTER_BUILD)/clock_report_$(corner).rpt)

@@ -196,3 +196,69 @@ violation count. A record follows for each run that decided something.
      - not run
      - not run
      - memory-change
+   * - top clock trial 1, new trunk and register tree
+     - ade8d93 with the scripts of 5e9b881
+     - sw_cluster
+     - routed, not signed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not recorded
+     - not recorded
+     - cluster-clock-tree
+   * - top clock trial 2, hold after a first global route
+     - ade8d93 with the scripts of 5e9b881
+     - sw_cluster
+     - routed, sign-off slack check failed
+     - +74.0
+     - 0
+     - -41.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - cluster-clock-tree
+   * - top clock trial 3, top 25 ps ahead
+     - ade8d93 with the scripts of 5e9b881
+     - sw_cluster
+     - routed, sign-off slack check failed
+     - +70.1
+     - 0
+     - -5.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - cluster-clock-tree
+   * - top clock trial 4, lead 15 ps, hresetn delay cell
+     - ade8d93 with the scripts of 5e9b881
+     - sw_cluster
+     - routed, sign-off slack check failed
+     - +50.4
+     - 0
+     - -11.4
+     - not recorded
+     - not recorded
+     - not recorded
+     - cluster-clock-tree
+   * - top clock trial 4b, hold repaired on the routed top
+     - ade8d93 with the scripts of 5e9b881
+     - sw_cluster
+     - routed, sign-off slack check passed
+     - +57.2
+     - 0
+     - +8.3
+     - not recorded
+     - not recorded
+     - not recorded
+     - cluster-clock-tree
+   * - top clock trial 5, lead 25 ps and routed hold repair
+     - ade8d93 with the scripts of 5e9b881
+     - sw_cluster
+     - routed, sign-off slack check passed
+     - +60.4
+     - 0
+     - +4.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - cluster-clock-tree
