@@ -12,7 +12,7 @@ sw_cluster,exceptions,5
 sw_cluster,hold_slack_ns,0.0047
 sw_cluster,max_delays_ns,1
 sw_cluster,period_ns,1
-sw_cluster,power_mw,15.3107
+sw_cluster,power_mw,188.532
 sw_cluster,setup_slack_ns,0.060443
 sw_cluster,synth_cells,21518
 sw_cluster,timed_endpoints,43363
