@@ -54,10 +54,9 @@ covers it passes on the design.
        of 250 ps out and 300 ps in.
      - flat timing script across both levels, with every ring hop and mesh
        link reported
-     - closed: flat timing at commit 2561fc0 gives at least +150.7 ps
-       setup and +72.6 ps hold on the ring hops and +408.9 ps and +19.3 ps on
-       the mesh links. The same run misses hold by 2.1 ps on one AHB input
-       path inside the top, which signoff/pending lists.
+     - closed: flat timing at release 1.0 gives at least +147.8 ps setup
+       and +66.8 ps hold on the ring hops and +538.0 ps and +33.8 ps on the
+       mesh links.
    * - R4
      - ``hresetn`` alone cleared the routes but not the buffers and credits.
        The ingress adapters kept accepting about six words per network, and
@@ -104,10 +103,9 @@ covers it passes on the design.
      - Every budget is restated as the period less the outside delay, the
        uncertainty and the setup time, with the planned figures inside it.
      - sign-off port budgets at SS in func mode at both levels
-     - closed: the whole sign-off of the top at commit 11494e8 (layout of
-       2561fc0) holds every port budget and meets setup at SS by 31.0 ps and
-       hold at FF by 1.0 ps. The worst output is ``hrdata[16]`` with
-       +113.3 ps. The tile's sign-off at 2561fc0 passes with +5.4 ps and
+     - closed: the whole sign-off of the top at release 1.0 holds every
+       port budget and meets setup at SS by 60.4 ps and hold at FF by
+       4.7 ps. The tile's sign-off at release 1.0 passes with +5.4 ps and
        +4.7 ps.
    * - R9
      - The macro Liberty charges 1.345 pJ on every clock edge whether or not
@@ -120,10 +118,10 @@ covers it passes on the design.
        bump feed points.
      - sign-off power and IR drop at both levels with the workload's activity
      - closed: with the workload's activity and the gated macro clocks the
-       tile draws 21.65 mW (6.83 mW in the macros) and drops 0.199% on VDD and
-       0.223% on VSS of its 0.5% share in its sign-off at 2561fc0. The top
-       draws 189.5 mW and drops 1.54% and 1.88% of its 2.5% share at its
-       bump feed points in its sign-off at 11494e8.
+       tile draws 21.65 mW (6.83 mW in the macros) and drops 0.20% on VDD and
+       0.22% on VSS of its 0.5% share in its sign-off at release 1.0. The
+       cluster draws 188.5 mW and the top drops 1.53% and 1.87% of its 2.5%
+       share at its bump feed points in the same run.
    * - R10
      - Rows in the 12 um vertical channels are shorter than the 14 um at which
        the tap step places taps, so repeaters placed there for AHB, clock or
@@ -135,7 +133,7 @@ covers it passes on the design.
      - sign-off early tap check on the top's placed DEF, and the floorplan
        check script
      - closed: sign-off's placement check (taps included) and the floorplan
-       check pass on the top at commit 11494e8 (layout of 2561fc0)
+       check pass on the top at release 1.0
 
 
 Second reading
@@ -184,11 +182,11 @@ added for them.
        built tree at every corner.
      - sign-off slack and clocks checks of the top at SS, TT and FF, and
        flat timing across both levels
-     - closed for the top's sign-off at commit 11494e8: every port path
-       meets setup and hold at every corner, and the port registers lie
-       within 24.7 ps of the mean arrival (limit 50 ps). Flat timing reads
-       the reference across both levels and misses hold by 2.1 ps on
-       ``hresetn``, listed in signoff/pending.
+     - closed at release 1.0: every port path meets setup and hold at every
+       corner in the top's sign-off, the port registers lie within 15.5 ps
+       of the mean arrival (limit 50 ps), and flat timing across both
+       levels, counted from the top's own reference register, meets setup
+       by 62.7 ps and hold by 4.3 ps.
    * - R13
      - The fabric reset table did not list the pending-start count. Starts
        that had arrived before a reset were used after it, and the read

@@ -262,3 +262,25 @@ violation count. A record follows for each run that decided something.
      - not recorded
      - not recorded
      - cluster-clock-tree
+   * - release 1.0
+     - 28c404c, record a9e4c7f
+     - sw_tile
+     - whole sign-off under the release bars, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +4.7
+     - 3
+     - 0
+     - 23,412 die
+     - release-1.0, cluster-clock-tree
+   * - release 1.0
+     - 28c404c, record a9e4c7f
+     - sw_cluster
+     - whole sign-off under the release bars, SIGNOFF PASS; own checks and flat timing pass
+     - +60.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 257,954 die
+     - release-1.0, cluster-clock-tree

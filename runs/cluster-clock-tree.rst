@@ -157,3 +157,65 @@ Each of the 1,400 input bits therefore needs about 30 ps of delay. The top's
 registers cannot arrive much earlier, because they follow the tile's own
 insertion delay of 229 ps at SS and 132 ps at FF, and a trunk that reaches
 pins 700 um apart.
+
+Release 1.0
+-----------
+
+The release run built the top from a clean checkout with the scripts of trial
+5 and gave the same layout, 4,432 hold cells by ``make cluster-clock-report``.
+The table sets it against the release of 2561fc0. Where a figure of 2561fc0
+was not recorded, the before column reads the same inputs rebuilt at ade8d93,
+timed by today's sign-off checks, and says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release of 2561fc0
+     - Release 1.0
+   * - hold cells in the top
+     - 14,319 (rebuilt at ade8d93)
+     - 4,432
+   * - placed cells in the top, sign-off
+     - 43,457
+     - 33,584
+   * - insertion delay, SS / TT / FF (sign-off clocks check)
+     - 579.8 / 426.0 / 336.0 ps (rebuilt at ade8d93)
+     - 535.3 / 400.1 / 320.7 ps
+   * - skew of the top's registers, port registers from the mean
+     - 33.1 ps, 24.7 ps
+     - 29.5 ps, 15.5 ps
+   * - tile pins, spread at SS / FF (clock report)
+     - 20.4 / 19.5 ps (rebuilt at ade8d93)
+     - 14.2 / 5.1 ps
+   * - top registers less tile registers, SS / FF (tile pin plus the tile's
+       insertion delay)
+     - +2.8 / +2.7 ps (rebuilt at ade8d93)
+     - -53.9 / -20.9 ps
+   * - setup, func, SS
+     - +31.0 ps
+     - +60.4 ps
+   * - hold, func, SS / FF
+     - +2.5 / +1.0 ps
+     - +13.2 / +4.7 ps
+   * - flat timing, setup at SS, hold at SS / FF
+     - +18.7 ps, -1.0 / -2.1 ps (fail)
+     - +62.7 ps, +14.5 / +4.3 ps
+   * - power in the workload, the top's cells alone and with the tiles
+     - 16.3 mW (rebuilt at ade8d93), 189.5 mW
+     - 15.3 mW, 188.5 mW
+   * - static drop, VDD / VSS
+     - 1.54% / 1.88%
+     - 1.53% / 1.87%
+
+The top's registers came out 54 ps ahead of the tiles' at SS and 21 ps at FF,
+against the 25 ps on the mean of the two that the balance aims at. Two effects
+add up there. The global-route estimates that the second balance uses put the
+top's own tree about 14% later than extraction does, and the tile's insertion
+delay, which is the tile's own measure, grows less from FF to SS than the
+top's tree does. In flat timing the tiles' registers arrive 64 to 80 ps after
+the top's at SS and 26 to 31 ps at FF, 10 to 26 ps later than the tile pin
+plus the insertion delay of the tile's views. That difference was not traced
+to a cause. Every path class still
+meets setup and hold in flat timing, with the adapter-to-tile hold the
+tightest at 24.4 ps at FF.

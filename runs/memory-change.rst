@@ -183,8 +183,19 @@ cycles seen at the ports match the reference model exactly and the edge moves
 64 GB/s each way. It does not show the timing of the macros. The read cycle at
 the slow corner (218 ps access, the wire across a 2 x 2 group and the deep
 select) is given in the bank map, 525.5 to 572.2 ps of slack on the routed
-tile of 2561fc0, and that figure is an estimate because the macro Liberty has a
-typical view only. No timing was run for this record. The netlists were not
-simulated here (sign-off's gatesim check was not run), and coverage and
-mutants were not run. These figures name the bench runs of ade8d93 and will be
-run again at the release.
+tile of release 1.0, and that figure is an estimate because the macro Liberty
+has a typical view only. No timing was run for this record. The netlists were
+not simulated in these runs (sign-off's gatesim check was not run), and
+coverage and mutants were not run. The figures above name the bench runs of
+ade8d93.
+
+At release 1.0
+--------------
+
+The whole sign-off runs of release 1.0 (run record "Release 1.0") ran the same
+bench on the same RTL, and at both levels the bench check passed 15 of 15
+items, with gatesim, coverage and mutants passing too. Their figures are those
+above: ``bench_ingress_gbps`` 64, ``bench_egress_gbps`` 64 and
+``bench_slowest_output_vectors_per_cycle`` 1, and the top's goals check held
+them to their limits. The check lines quoted above are unchanged at that
+commit.
