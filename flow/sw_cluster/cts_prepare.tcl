@@ -21,7 +21,7 @@ if {$detached != 8} {
 
 # The register tree starts from a head buffer at the centre of its sinks,
 # which the trunk reaches later. A tree grown from the north clock pin spent
-# most of its latency on the way down to the strip.
+# about 70 ps more on the way down to the strip.
 set sinks {}
 set x_sum 0
 set y_sum 0
