@@ -55,6 +55,11 @@ clock on 15 cores.
      - c87a9df
      - passed
      - 13 min 11 s
+   * - ``.ci/run`` with an empty HOME, in a clean checkout of its own, after
+       the release commit
+     - 21a587a
+     - passed
+     - 11 min 25 s
 
 The renewal of 9145449 ran before the tile's release run had passed, so the
 top's workload power counted the top's own cells alone (15.3 mW). Sign-off
