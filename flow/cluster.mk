@@ -143,10 +143,34 @@ cluster-reports: $(CLUSTER_BUILD)/place_timing_func.rpt $(CLUSTER_BUILD)/place_t
 
 CLUSTER_FORCE:
 
-# clock arrival by unit and hold buffers by the ends they join, on the routed top
-$(CLUSTER_BUILD)/clock_report_%.rpt: $(CLUSTER_RESULTS)/6_final.odb flow/sw_cluster/clock_report.tcl
-	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_RESULTS)/6_final.spef CLUSTER_SDC=$(CLUSTER_SDC) \
-	  TILE_VIEWS=$(TILE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call cluster_script,flow/sw_cluster/clock_report.tcl,$@)
+# reports on a routed build, this checkout's own unless REPORT_BUILD names another
+REPORT_BUILD ?= build
+CLUSTER_REPORT_DIR ?= $(REPORT_BUILD)/sw_cluster
+CLUSTER_REPORT_RESULTS = $(REPORT_BUILD)/sw_cluster/results/asap7/sw_cluster/base
+CLUSTER_REPORT_VIEWS ?= $(REPORT_BUILD)/sw_tile/views
+CLUSTER_POWER_SPEF ?= $(CLUSTER_REPORT_RESULTS)/6_final.spef
+CLUSTER_ACTIVITY ?= $(REPORT_BUILD)/signoff/sw_cluster/activity/activity.tcl
 
-cluster-clock-report: $(foreach corner,slow typical fast,$(CLUSTER_BUILD)/clock_report_$(corner).rpt)
+.PHONY: cluster-cell-report cluster-power-report
+
+# clock arrival, hold-path skew by unit and hold cells by the ends they join
+$(CLUSTER_REPORT_DIR)/clock_report_%.rpt: $(CLUSTER_REPORT_RESULTS)/6_final.odb $(CLUSTER_REPORT_RESULTS)/6_final.spef \
+    flow/sw_cluster/clock_report.tcl flow/sw_cluster/hold_ends.tcl
+	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_REPORT_RESULTS)/6_final.spef CLUSTER_SDC=$(CLUSTER_SDC) \
+	  TILE_VIEWS=$(CLUSTER_REPORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call cluster_script,flow/sw_cluster/clock_report.tcl,$@.log) && mv $@.log $@
+
+cluster-clock-report: $(foreach corner,slow typical fast,$(CLUSTER_REPORT_DIR)/clock_report_$(corner).rpt)
+
+# placed cells by kind against the synthesized netlist
+cluster-cell-report: $(REPORT_BUILD)/sw_cluster/synth/sw_cluster.v $(CLUSTER_REPORT_RESULTS)/6_final.odb
+	SYNTH_NETLIST=$< LAYOUT_DB=$(CLUSTER_REPORT_RESULTS)/6_final.odb \
+	  $(call cluster_script,flow/sw_cluster/cell_report.tcl,$(CLUSTER_REPORT_DIR)/cell_report.rpt.log)
+	mv $(CLUSTER_REPORT_DIR)/cell_report.rpt.log $(CLUSTER_REPORT_DIR)/cell_report.rpt
+
+# workload power of the top's own cells at TT, with the sign-off's activity
+cluster-power-report: $(CLUSTER_REPORT_RESULTS)/6_final.odb $(CLUSTER_POWER_SPEF) $(CLUSTER_ACTIVITY)
+	POWER_ACTIVITY=$(CLUSTER_ACTIVITY) LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_POWER_SPEF) \
+	  CLUSTER_SDC=$(CLUSTER_SDC) TILE_VIEWS=$(CLUSTER_REPORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call cluster_script,flow/sw_cluster/power_report.tcl,$(CLUSTER_REPORT_DIR)/power_report.rpt.log)
+	mv $(CLUSTER_REPORT_DIR)/power_report.rpt.log $(CLUSTER_REPORT_DIR)/power_report.rpt

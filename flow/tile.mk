@@ -148,3 +148,25 @@ tile-place-equivalence: $(TILE_BUILD)/place_equivalence.ok
 TILE_PLACE_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# reports on a routed build, this checkout's own unless REPORT_BUILD names another
+REPORT_BUILD ?= build
+TILE_REPORT_DIR ?= $(REPORT_BUILD)/sw_tile
+TILE_REPORT_RESULTS = $(REPORT_BUILD)/sw_tile/results/asap7/sw_tile/base
+TILE_POWER_SPEF ?= $(TILE_REPORT_RESULTS)/6_final.spef
+TILE_ACTIVITY ?= $(REPORT_BUILD)/signoff/sw_tile/activity/activity.tcl
+
+.PHONY: tile-cell-report tile-power-report
+
+# placed cells by kind against the synthesized netlist
+tile-cell-report: $(REPORT_BUILD)/sw_tile/synth/sw_tile.v $(TILE_REPORT_RESULTS)/6_final.odb
+	SYNTH_NETLIST=$< LAYOUT_DB=$(TILE_REPORT_RESULTS)/6_final.odb \
+		$(call layout_script,flow/sw_tile/cell_report.tcl,$(TILE_REPORT_DIR)/cell_report.rpt.log)
+	mv $(TILE_REPORT_DIR)/cell_report.rpt.log $(TILE_REPORT_DIR)/cell_report.rpt
+
+# workload power of the tile at TT, with the sign-off's activity
+tile-power-report: $(TILE_REPORT_RESULTS)/6_final.odb $(TILE_POWER_SPEF) $(TILE_ACTIVITY)
+	POWER_ACTIVITY=$(TILE_ACTIVITY) LAYOUT_DB=$< LAYOUT_SPEF=$(TILE_POWER_SPEF) \
+		TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(call layout_script,flow/sw_tile/power_report.tcl,$(TILE_REPORT_DIR)/power_report.rpt.log)
+	mv $(TILE_REPORT_DIR)/power_report.rpt.log $(TILE_REPORT_DIR)/power_report.rpt

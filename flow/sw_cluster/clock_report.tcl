@@ -23,19 +23,7 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
-
-proc unit_of {name} {
-  if {[regexp {^(u_tile\d+)/} $name -> tile]} {
-    return $tile
-  }
-  if {[regexp {^(u_(ingress|egress)\w*?)[._/]} $name -> unit]} {
-    return [regsub {_\d+$} $unit {}]
-  }
-  if {[regexp {^(u_[a-z]+)[._]} $name -> unit]} {
-    return $unit
-  }
-  return other
-}
+source [file join [file dirname [info script]] hold_ends.tcl]
 
 proc summary {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -60,6 +48,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   lappend top_all $arrival
   dict lappend arrivals "top [unit_of $name]" $arrival
+  if {[string match u_ahb.ring_out_* $name]} {
+    dict lappend arrivals "top u_ahb ring" $arrival
+  }
+  if {[unit_of $name] in {u_ahb u_reset}} {
+    dict lappend arrivals "top slave and reset" $arrival
+  }
 }
 foreach pin [get_pins u_tile*/clk] {
   set early [get_property $pin arrival_min_rise]
@@ -72,9 +66,85 @@ if {![llength $top_all]} {
   error "clock report: no top register has a clock arrival"
 }
 puts "clock arrival at $corner, ps"
-puts [format "%-22s %s" "top registers" [summary $top_all]]
+puts [format "%-24s %s" "top registers" [summary $top_all]]
 foreach key [lsort -dictionary [dict keys $arrivals]] {
-  puts [format "%-22s %s" $key [summary [dict get $arrivals $key]]]
+  puts [format "%-24s %s" $key [summary [dict get $arrivals $key]]]
+}
+
+# worst skew on the hold paths between two registers of one unit
+proc owner_of {pin} {
+  regsub {/[^/]+$} $pin {}
+}
+
+set groups {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set name [get_full_name $cell]
+  if {[string match u_tile* $name]} {
+    continue
+  }
+  set unit [unit_of $name]
+  dict lappend groups $unit $cell
+  if {[string match u_ahb.ring_out_* $name]} {
+    dict lappend groups "u_ahb ring" $cell
+  }
+  if {$unit in {u_ahb u_reset}} {
+    dict lappend groups "slave and reset" $cell
+  }
+}
+
+puts ""
+puts "hold paths inside a unit at $corner, ps (skew is capture clock less launch clock, with the reconvergence credit)"
+puts [format "%-20s %9s %6s %7s %7s %7s  %s" unit registers paths spread "worst" slack "launch -> capture, common point"]
+set measured 0
+foreach unit [lsort -dictionary [dict keys $groups]] {
+  set cells [dict get $groups $unit]
+  set spread ""
+  if {[dict exists $arrivals "top $unit"]} {
+    set values [dict get $arrivals "top $unit"]
+    set spread [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+  set worst ""
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -from $cells -to $cells \
+                      -group_path_count [llength $cells] -endpoint_path_count 1] {
+    set path_pins [[$path_end path] pins]
+    set pins [lmap pin $path_pins {get_full_name $pin}]
+    set start [lsearch -exact $pins [get_full_name [$path_end startpoint]]]
+    set launch_pin [lindex $pins [expr {$start + 1}]]
+    if {$start < 0 || [owner_of $launch_pin] ne [owner_of [lindex $pins $start]]} {
+      error "clock report: no launch clock pin on the hold path to [get_full_name [$path_end endpoint]]"
+    }
+    # The path end gives times in seconds, the pin properties in picoseconds.
+    set launch [get_property [lindex $path_pins [expr {$start + 1}]] arrival_min_rise]
+    set capture [expr {[$path_end target_clk_arrival] * 1e12}]
+    # The reconvergence credit comes signed as the hold check applies it.
+    set credit [expr {[$path_end check_crpr] * 1e12}]
+    set skew [expr {$capture - $launch + $credit}]
+    incr count
+    if {$worst eq "" || $skew > [lindex $worst 0]} {
+      set worst [list $skew [expr {[$path_end slack] * 1e12}] $path_end $launch_pin [lreverse $pins]]
+    }
+  }
+  if {!$count} {
+    puts [format "%-20s %9d %6d %7s %7s %7s  %s" $unit [llength $cells] 0 $spread - - "no path between two of its registers"]
+    continue
+  }
+  incr measured
+  lassign $worst skew slack path_end launch_pin launch_path
+  set capture_path [lreverse [lmap pin [[$path_end target_clk_path] pins] {get_full_name $pin}]]
+  set common ""
+  foreach launch_step $launch_path capture_step $capture_path {
+    if {$launch_step ne $capture_step} {
+      break
+    }
+    set common $launch_step
+  }
+  set capture_pin [lindex $capture_path end]
+  puts [format "%-20s %9d %6d %7s %7.1f %7.1f  %s -> %s, %s" $unit [llength $cells] $count $spread $skew $slack \
+          [owner_of $launch_pin] [owner_of $capture_pin] [owner_of $common]]
+}
+if {!$measured} {
+  error "clock report: no hold path between two registers of one unit"
 }
 
 # clock network cells
@@ -87,93 +157,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree cells: $clock_cells"
 
-# hold buffers by the ends they join
-proc ends {inst direction} {
-  set found {}
-  set todo [list $inst]
-  set seen {}
-  while {[llength $todo]} {
-    set todo [lassign $todo current]
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    foreach iterm [$current getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {$direction eq "out" && ![$iterm isOutputSignal]} {
-        continue
-      }
-      if {$direction eq "in" && ![$iterm isInputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      foreach bterm [$net getBTerms] {
-        lappend found "port [regsub {\[\d+\]$} [$bterm getName] {}]"
-      }
-      foreach other [$net getITerms] {
-        set next [$other getInst]
-        if {$next eq $current} {
-          continue
-        }
-        if {$direction eq "out" && ![$other isInputSignal]} {
-          continue
-        }
-        if {$direction eq "in" && ![$other isOutputSignal]} {
-          continue
-        }
-        set master [[$next getMaster] getName]
-        if {![[$next getMaster] isBlock] && ![regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} $master]} {
-          lappend todo $next
-          continue
-        }
-        if {[[$next getMaster] isBlock]} {
-          set pin [[$other getMTerm] getName]
-          lappend found "[$next getName] [expr {[string match config_* $pin] ? "ring" : [string match scan_* $pin] ? "scan" : "link"}]"
-        } else {
-          lappend found "[unit_of [$next getName]] cell"
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-proc side {ends} {
-  set kinds {}
-  foreach end $ends {
-    lassign $end owner kind
-    if {$owner eq "port"} {
-      if {[string match scan_* $kind]} {
-        lappend kinds "scan port"
-      } elseif {[regexp {^(h[a-z]+|rst_n)$} $kind]} {
-        lappend kinds "ahb port"
-      } else {
-        lappend kinds "edge port"
-      }
-    } elseif {[string match u_tile* $owner]} {
-      lappend kinds "tile $kind"
-    } elseif {[string match u_ingress* $owner] || [string match u_egress* $owner]} {
-      lappend kinds adapter
-    } else {
-      lappend kinds $owner
-    }
-  }
-  join [lsort -unique $kinds] "+"
-}
-
-set classes {}
-set hold_total 0
-foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
-    continue
-  }
-  incr hold_total
-  set from [side [ends $inst in]]
-  set to [side [ends $inst out]]
-  dict incr classes "$from -> $to"
-}
+# hold cells by the ends they join
+set classes [hold_classes $block]
+set hold_total [tcl::mathop::+ 0 {*}[dict values $classes]]
 puts "hold buffers: $hold_total"
 foreach key [lsort [dict keys $classes]] {
   puts [format "  %6d  %s" [dict get $classes $key] $key]
