@@ -31,13 +31,20 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_spef $view_dir/sw_tile_$corner.spef
 
-# insertion delay, which the top's clock trunk matches
-set insertion [open $view_dir/sw_tile_$corner.insertion w]
-puts $insertion [format %.1f [mean_clock_arrival clk]]
-close $insertion
 write_timing_model -library_name sw_tile_$corner $view_dir/sw_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/sw_tile.lef
   write_verilog $view_dir/sw_tile.v
   write_sdc $view_dir/sw_tile.sdc
 }
+
+# The insertion delay is measured with the slew that the top's trunk gives at
+# the clk pin (the mean of the eight tile pins in the release 1.0 layout),
+# because the tree's first buffer is slower with it than with an ideal edge.
+# It is measured last, so that the timing model and the hand-off SDC keep the
+# ideal edge. The model's clock tree path is tabled by pin slew already.
+set trunk_slew [dict get {slow 53 typical 42 fast 37} $corner]
+set_input_transition $trunk_slew [get_ports clk]
+set insertion [open $view_dir/sw_tile_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival clk]]
+close $insertion
