@@ -65,6 +65,7 @@ check-negative:
 	python3 tests/xcheck_negative.py
 	python3 tests/flat_timing_negative.py
 	python3 tests/unit_size_negative.py
+	python3 tests/liberty_check_negative.py
 
 own-checks: check-floorplan check-targets scan xcheck flat-timing
 

@@ -13,8 +13,17 @@ HANDOFF_TILE_VIEWS := build/sw_tile/views
 HANDOFF_TILE_MODELS := sw_tile.lef $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).lib)
 HANDOFF_TILE_COPIES := sw_tile.v $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).spef)
 HANDOFF_BANK_MAP_DOC := doc/bank_map.rst
-HANDOFF_LIBERTY_MODEL := $(HANDOFF_DIR)/sw_cluster_slow.lib
-HANDOFF_LIBERTY_PORTS := ingress1_scalar_valid egress0_vector_valid haddr[7] hresp hrdata[16]
+HANDOFF_LIBERTY_PORTS := ingress2_vector_data[77] ingress1_vector_valid egress1_vector_ready \
+	egress3_vector_data[5] egress0_vector_valid ingress1_vector_ready \
+	ingress0_scalar_data[3] ingress1_scalar_valid egress1_scalar_ready \
+	egress2_scalar_data[9] egress0_scalar_valid ingress1_scalar_ready \
+	haddr[7] hwrite hresetn hresp hrdata[16] hreadyout
+HANDOFF_LIBERTY_TOLERANCE := 2.0
+
+# The model leaves out the carry-to-sum arcs inside the full adders, and
+# ingress1_scalar_valid reaches its registers through one. Its arcs are
+# listed in the comparison but not held to the tolerance.
+HANDOFF_LIBERTY_WAIVED := ingress1_scalar_valid
 
 # The flows' own targets come first. With HANDOFF_FLOW empty the views are
 # taken from the databases as they stand, and no stage is run again.
@@ -193,12 +202,15 @@ handoff-check: handoff-views handoff-bank-map
 	python3 scripts/check_handoff.py bank-map --bank-map $(HANDOFF_DIR)/bank_map.rst --netlist $(HANDOFF_DIR)/sw_tile.v
 	$(if $(HANDOFF_BANK_MAP_DOC),cp $(HANDOFF_DIR)/bank_map.rst $(HANDOFF_BANK_MAP_DOC))
 
-# slow model's port arcs against the routed top
+# each corner's model against the routed top
 handoff-liberty-check: handoff-views
 	mkdir -p $(HANDOFF_LOGS)
-	PORT_TIMING_PORTS="$(HANDOFF_LIBERTY_PORTS)" PORT_TIMING_RESULTS=$(HANDOFF_LOGS)/port_timing.tsv \
-		LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF_CLUSTER_RESULTS)/6_final.spef \
+	for corner in $(HANDOFF_CORNERS); do \
+		VIEW_CORNER=$$corner PORT_TIMING_PORTS="$(HANDOFF_LIBERTY_PORTS)" PORT_TIMING_RESULTS=$(HANDOFF_LOGS)/port_timing_$$corner.tsv \
+		LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF_CLUSTER_RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF_LOGS) \
 		TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_SDC=constraints/sw_cluster.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(call handoff_script,flow/sw_cluster/port_timing.tcl,$(HANDOFF_LOGS)/port_timing.log)
-	python3 scripts/liberty_check.py --model $(HANDOFF_LIBERTY_MODEL) --routed $(HANDOFF_LOGS)/port_timing.tsv \
-		--rst $(HANDOFF_DIR)/liberty_check.rst $(foreach port,$(HANDOFF_LIBERTY_PORTS),'$(port)')
+		$(call handoff_script,flow/sw_cluster/views.tcl,$(HANDOFF_LOGS)/port_timing_$$corner.log) || exit 1; \
+	done
+	python3 scripts/liberty_check.py --tolerance $(HANDOFF_LIBERTY_TOLERANCE) --rst $(HANDOFF_DIR)/liberty_check.rst \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_DIR)/sw_cluster_$(corner).lib $(HANDOFF_LOGS)/port_timing_$(corner).tsv) \
+		$(foreach port,$(HANDOFF_LIBERTY_WAIVED),--waive '$(port)') $(foreach port,$(HANDOFF_LIBERTY_PORTS),'$(port)')

@@ -11,10 +11,15 @@ import sys
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0, "10ps": 10.0, "100ps": 100.0}
 CAPACITANCE_UNITS = {"ff": 1.0, "pf": 1000.0}
-ARC_TYPES = {"input": "setup_rising", "output": "rising_edge"}
-ARC_TABLES = {("input", "rise"): "rise_constraint", ("input", "fall"): "fall_constraint",
-              ("output", "rise"): "cell_rise", ("output", "fall"): "cell_fall"}
-ARC_NAMES = {"input": "setup", "output": "clock to output"}
+ARCS = {
+    "setup": ("input", "setup_rising", None, "setup"),
+    "hold": ("input", "hold_rising", None, "hold"),
+    "output_max": ("output", "rising_edge", False, "clock to output, max"),
+    "output_min": ("output", "rising_edge", True, "clock to output, min"),
+}
+TABLES = {("input", "rise"): "rise_constraint", ("input", "fall"): "fall_constraint",
+          ("output", "rise"): "cell_rise", ("output", "fall"): "cell_fall"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
 class CheckError(Exception):
@@ -170,29 +175,39 @@ def model_pins(path, cell_name):
     return library, pins
 
 
-def model_value(library, pins, units, clock, port, direction, transition, routed):
-    what = f"model {port} {ARC_NAMES[direction]} {transition}"
+def model_value(library, pins, units, clock, port, arc, transition, routed):
+    direction, timing_type, early, name = ARCS[arc]
+    what = f"model {port} {name}, {transition}"
     pin = pins.get(port)
     if pin is None:
         raise CheckError(f"{what}: no pin {port}")
+    if pin.attributes.get("direction") != direction:
+        raise CheckError(f"{what}: the pin is not an {direction}")
+    # The model's early arcs are the groups with an sdf_cond, its late arcs
+    # the others, and each kind must be there exactly once.
     arcs = [timing for timing in pin.find("timing")
-            if timing.attributes.get("timing_type") == ARC_TYPES[direction]
-            and timing.attributes.get("related_pin") == clock]
-    if not arcs:
-        raise CheckError(f"{what}: no arc of type {ARC_TYPES[direction]} from {clock}")
-    tables = [timing.find(ARC_TABLES[(direction, transition)]) for timing in arcs]
-    if any(len(found) != 1 for found in tables):
-        raise CheckError(f"{what}: an arc without exactly one {ARC_TABLES[(direction, transition)]} table")
+            if timing.attributes.get("timing_type") == timing_type
+            and timing.attributes.get("related_pin") == clock
+            and (early is None or ("sdf_cond" in timing.attributes) == early)]
+    if len(arcs) != 1:
+        raise CheckError(f"{what}: {len(arcs)} arcs of type {timing_type} from {clock}")
+    found = arcs[0].find(TABLES[(direction, transition)])
+    if len(found) != 1:
+        raise CheckError(f"{what}: not exactly one {TABLES[(direction, transition)]} table")
     time_scale, capacitance_scale = units
     conditions = {"related_pin_transition": routed["clock_slew"] / time_scale}
     if direction == "input":
         conditions["constrained_pin_transition"] = routed["slew"] / time_scale
     else:
+        # A timing tool adds the model pin's own capacitance (the port's wire
+        # inside the cluster) to the load on the port before the lookup.
+        try:
+            own = float(pin.attributes.get("capacitance", "0")) * capacitance_scale
+        except ValueError:
+            raise CheckError(f"{what}: the pin's capacitance is not a number") from None
         conditions["input_net_transition"] = routed["clock_slew"] / time_scale
-        conditions["total_output_net_capacitance"] = routed["load"] / capacitance_scale
-    # With several arcs (the model writes an early and a late one), a timing
-    # tool takes the largest for setup, and so does the comparison.
-    return max(lookup(found[0], library, conditions, what) for found in tables) * time_scale
+        conditions["total_output_net_capacitance"] = (routed["load"] + own) / capacitance_scale
+    return lookup(found[0], library, conditions, what) * time_scale
 
 
 def routed_values(path, ports):
@@ -201,24 +216,27 @@ def routed_values(path, ports):
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) == 2 and fields[1] == "missing":
-                raise CheckError(f"routed: the database has no port {fields[0]}")
+                raise CheckError(f"{path}: the database has no port {fields[0]}")
             if len(fields) == 4 and fields[3] == "none":
-                raise CheckError(f"routed: no timed path {'from' if fields[1] == 'input' else 'to'} "
-                                 f"{fields[0]} ({fields[2]})")
-            if len(fields) != 8 or fields[1] not in ARC_TYPES or fields[2] not in ("rise", "fall") \
-                    or (fields[1] == "output") != bool(fields[4]):
+                raise CheckError(f"{path}: no timed path for the {fields[1]} arc of {fields[0]} ({fields[2]})")
+            if len(fields) != 8 or fields[1] not in ARCS or fields[2] not in ("rise", "fall") \
+                    or (ARCS[fields[1]][0] == "output") != bool(fields[4]):
                 raise CheckError(f"{path} line {number}: cannot parse '{line.strip()}'")
             try:
-                found[(fields[0], fields[2])] = {
-                    "direction": fields[1], "value": float(fields[3]),
-                    "load": float(fields[4]) if fields[4] else None,
+                found[(fields[0], fields[1], fields[2])] = {
+                    "value": float(fields[3]), "load": float(fields[4]) if fields[4] else None,
                     "slew": float(fields[5]), "clock_slew": float(fields[6]), "other": fields[7]}
             except ValueError:
                 raise CheckError(f"{path} line {number}: cannot parse '{line.strip()}'") from None
     for port in ports:
-        for transition in ("rise", "fall"):
-            if (port, transition) not in found:
-                raise CheckError(f"routed: no {transition} arc of {port}")
+        arcs = {arc for (name, arc, transition) in found if name == port}
+        if not arcs:
+            raise CheckError(f"{path}: no arc of {port}")
+        direction = ARCS[sorted(arcs)[0]][0]
+        for arc in (arc for arc in ARCS if ARCS[arc][0] == direction):
+            for transition in ("rise", "fall"):
+                if (port, arc, transition) not in found:
+                    raise CheckError(f"{path}: no {ARCS[arc][3]} arc of {port} ({transition})")
     return found
 
 
@@ -228,63 +246,114 @@ def table(rows, title):
     for row in [header] + rows:
         lines.append("   * - " + row[0])
         lines.extend("     - " + cell for cell in row[1:])
-    return lines
+    return lines + [""]
+
+
+def compare(corner, model_path, routed_path, arguments):
+    library, pins = model_pins(model_path, arguments.cell)
+    units = library_units(library)
+    routed = routed_values(routed_path, arguments.ports)
+    rows = []
+    for port in arguments.ports:
+        for (name, arc, transition), values in routed.items():
+            if name != port:
+                continue
+            model = model_value(library, pins, units, arguments.clock, port, arc, transition, values)
+            difference = round(values["value"] - model, 1) + 0.0
+            rows.append({"port": port, "arc": f"{ARCS[arc][3]}, {transition}", "model": model,
+                         "routed": values["value"], "difference": difference, "load": values["load"],
+                         "slew": values["slew"], "clock_slew": values["clock_slew"]})
+    return rows
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--model", required=True, help="Liberty timing model of the slow corner")
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "ROUTED"),
+                        help="corner, its Liberty timing model and the routed session's results")
     parser.add_argument("--cell", default="sw_cluster", help="cell in the model")
     parser.add_argument("--clock", default="clk", help="clock pin of the arcs")
-    parser.add_argument("--routed", required=True, help="results of the routed session")
+    parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
+    parser.add_argument("--waive", action="append", default=[], metavar="PORT",
+                        help="port whose arcs are listed but not held to the tolerance")
     parser.add_argument("--rst", required=True, help="table to write")
     parser.add_argument("ports", nargs="+", help="ports to compare")
     arguments = parser.parse_args()
 
     if os.path.exists(arguments.rst):
         os.remove(arguments.rst)
+    results = {}
     try:
-        library, pins = model_pins(arguments.model, arguments.cell)
-        units = library_units(library)
-        routed = routed_values(arguments.routed, arguments.ports)
-        rows = []
-        for port in arguments.ports:
-            for transition in ("rise", "fall"):
-                arc = routed[(port, transition)]
-                direction, value = arc["direction"], arc["value"]
-                model = model_value(library, pins, units, arguments.clock, port, direction, transition, arc)
-                rows.append([f"``{port}``", f"{ARC_NAMES[direction]}, {transition}",
-                             f"{model:.1f}", f"{value:.1f}", f"{round(value - model, 1) + 0.0:+.1f}"])
+        for port in arguments.waive:
+            if port not in arguments.ports:
+                raise CheckError(f"the waived port {port} is not compared")
+        for corner, model_path, routed_path in arguments.corner:
+            if corner in results:
+                raise CheckError(f"corner {corner} is given twice")
+            results[corner] = compare(corner, model_path, routed_path, arguments)
     except (CheckError, OSError) as error:
         sys.exit(f"LIBERTY CHECK FAIL: {error}")
 
-    loads = sorted({f"{arc['load']:.1f}" for arc in routed.values() if arc["load"] is not None})
-    lines = [f".. generated by scripts/liberty_check.py from {arguments.model} and {arguments.routed}", ""]
+    outside = [(corner, row) for corner, rows in results.items() for row in rows
+               if abs(row["difference"]) > arguments.tolerance]
+    over = [(corner, row) for corner, row in outside if row["port"] not in arguments.waive]
+    waived = [(corner, row) for corner, row in outside if row["port"] in arguments.waive]
+    unneeded = [port for port in arguments.waive if not any(row["port"] == port for corner, row in waived)]
+    loads = sorted({f"{row['load']:.1f}" for rows in results.values() for row in rows if row["load"] is not None})
+    slews = sorted({f"{row[key]:.1f}" for rows in results.values() for row in rows for key in ("slew", "clock_slew")})
+    sources = ", ".join(f"{model} and {routed}" for corner, model, routed in arguments.corner)
+    lines = [f".. generated by scripts/liberty_check.py from {sources}", ""]
     lines += ["Timing model against the routed top", "===================================", ""]
     lines += [
-        "The model column is read from the slow corner's timing model at the slews",
-        "that the routed top has at the clock and data pins and, for clock to output,",
-        f"at the port's load ({', '.join(loads) or 'none'} fF). The routed column is timed on the routed",
-        "database with its own parasitics and the func constraints at the slow corner,",
-        "and the difference is the routed value less the model's. Setup is the data",
-        "delay from the pin plus the register's setup time less the capture clock's",
-        "latency. Clock to output is the arrival at the pin after the clock edge at the",
-        "clock pin.",
+        "Every arc of the model carries the derates of the cluster's constraints,",
+        "early on the min arcs and late on the max arcs. The routed column is timed",
+        "on the routed database with its own parasitics, under the func constraints",
+        "as the model was written from them, without the port drivers, so that every",
+        "arc starts at the pins. The model is read at the slews that the routed top",
+        f"has at the pins ({', '.join(slews)} ps) and, for clock to output, at the",
+        f"port's load ({', '.join(loads) or 'none'} fF) plus the model pin's own capacitance, as a",
+        "timing tool reads it. The difference is the routed value less the model's,",
+        f"and it may be at most {arguments.tolerance:.1f} ps.",
         "",
-        "The model's clock-to-output arcs carry no derate, because a timing tool applies",
-        "its own late cell derate to them, while its setup arcs include the derate. The",
-        "routed values also include the port drivers of the func constraints, which the",
-        "model was written without.",
+        "Setup is the data delay from the pin plus the register's setup time less the",
+        "capture clock from the clk pin, and hold is the capture clock plus the hold",
+        "time less the data delay, each the largest over the port's registers. Clock",
+        "to output is the latest (max) or earliest (min) arrival at the pin after the",
+        "clock edge at the clk pin.",
         "",
     ]
-    lines += table(rows, f"Port arcs of ``{arguments.cell}`` at the slow corner")
+    for corner, rows in results.items():
+        cells = [[f"``{row['port']}``", row["arc"], f"{row['model']:.1f}", f"{row['routed']:.1f}",
+                  f"{row['difference']:+.1f}"] for row in rows]
+        lines += table(cells, f"Port arcs of ``{arguments.cell}`` at {CORNERS.get(corner, corner)}")
+    if waived:
+        lines += [f"The arcs of {', '.join(f'``{port}``' for port in arguments.waive)} are waived: "
+                  f"{len(waived)} of them differ by more than {arguments.tolerance:.1f} ps.", ""]
+    if over or unneeded:
+        lines += [f"{len(over)} arcs differ by more than {arguments.tolerance:.1f} ps and "
+                  f"{len(unneeded)} waivers are not needed, so the check failed.", ""]
     with open(arguments.rst, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    header = ["port", "arc", "model", "routed", "difference"]
-    widths = [max(len(row[column].strip("`")) for row in [header] + rows) for column in range(5)]
-    for row in [header] + rows:
-        print("liberty: " + "  ".join(cell.strip("`").ljust(width) for cell, width in zip(row, widths)))
-    print(f"LIBERTY CHECK PASS: {len(rows)} arcs read on both sides")
+        handle.write("\n".join(lines))
+
+    header = ["corner", "port", "arc", "model", "routed", "difference"]
+    printed = [header] + [[corner, row["port"], row["arc"], f"{row['model']:.1f}", f"{row['routed']:.1f}",
+                           f"{row['difference']:+.1f}"] for corner, rows in results.items() for row in rows]
+    widths = [max(len(row[column]) for row in printed) for column in range(len(header))]
+    for row in printed:
+        print("liberty: " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+    arcs = sum(len(rows) for rows in results.values())
+    for corner, row in waived:
+        print(f"liberty: waived, {corner} {row['port']} {row['arc']} differs by {row['difference']:+.1f} ps")
+    for corner, row in over:
+        print(f"liberty: {corner} {row['port']} {row['arc']} differs by {row['difference']:+.1f} ps")
+    for port in unneeded:
+        print(f"liberty: {port} is waived but every arc of it is within {arguments.tolerance:.1f} ps")
+    if over or unneeded:
+        print(f"LIBERTY CHECK FAIL: {len(over)} of {arcs} arcs differ by more than {arguments.tolerance:.1f} ps, "
+              f"{len(unneeded)} waivers not needed")
+        return 1
+    held = [abs(row["difference"]) for rows in results.values() for row in rows if row["port"] not in arguments.waive]
+    print(f"LIBERTY CHECK PASS: {arcs} arcs at {len(results)} corners, the largest difference "
+          f"{max(held, default=0.0):.1f} ps (tolerance {arguments.tolerance:.1f} ps), {len(waived)} arcs waived")
     return 0
 
 
