@@ -52,9 +52,9 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts | $(TILE_RESULTS)/3_place.odb
 
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
-# routing
+# routing and threshold recovery
 $(TILE_STAMPS)/route: $(TILE_STAMPS)/cts FORCE
-	@$(STAMP) $@ $< $(TILE_CONFIG)
+	@$(STAMP) $@ $< $(TILE_CONFIG) flow/sw_tile/leakage.tcl
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route | $(TILE_RESULTS)/4_cts.odb
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_BUILD),clean_route do-route)

@@ -284,3 +284,14 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.0, cluster-clock-tree
+   * - threshold recovery after routing
+     - COMMIT (on dc82c00), clock tree of 28c404c
+     - sw_tile
+     - routed, sign-off slack, clocks, electrical and power, all pass
+     - +5.9
+     - 0
+     - +4.7
+     - 3
+     - 0
+     - 23,412 die
+     - tile-leakage

@@ -57,4 +57,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
+# threshold recovery after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/leakage.tcl
+export LEAKAGE_SETUP_MARGIN = 20
+
 export SKIP_REPORT_METRICS = 1
