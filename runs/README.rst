@@ -285,7 +285,7 @@ violation count. A record follows for each run that decided something.
      - 257,954 die
      - release-1.0, cluster-clock-tree
    * - threshold recovery after routing
-     - COMMIT (on dc82c00), clock tree of 28c404c
+     - f572a9d, clock tree of 28c404c
      - sw_tile
      - routed, sign-off slack, clocks, electrical and power, all pass
      - +5.9

@@ -60,7 +60,7 @@ keeps about 870 more SLVT cells.
 Run
 ---
 
-The run was made from the scripts of COMMIT (on dc82c00), on the release
+The run was made from the scripts of f572a9d, on the release
 tile's clock tree database of 28c404c. The routing stage and everything after
 it were built again with 4 threads. The routed wires came out equal to the
 release's (319,643 um and 344,564 vias, no router violation). The times are
