@@ -45,8 +45,9 @@ proc kind_of {inst} {
     {^clock_(root|turn|register_head)$}           {return "clock tree, trunk"}
     {^clock_(branch|split)_}                      {return "clock tree, trunk"}
     {^clock_delay_\d+$}                           {return "clock tree, trunk delay cells"}
-    {^hold\d+$}                                   {return "hold cells"}
-    {^port_delay_}                                {return "port delay cell ([regsub {^port_delay_} $name {}])"}
+    {^hold\d+$}                                   {return "hold, repair cells (hold*)"}
+    {^port_delay_hresetn$}                        {return "hold, hresetn delay cell"}
+    {^port_delay_}                                {return "hold, input delay cells (port_delay_*)"}
     {^(input|output)\d+$}                         {return "repair, port buffers (input*, output*)"}
     {^rebuffer\d+$}                               {return "repair, timing buffers (rebuffer*)"}
     {^(load_slew|split|wire|max_cap|max_length)\d+$} {return "repair, slew, load and fanout buffers ([regsub {\d+$} $name *])"}

@@ -160,7 +160,8 @@ puts "clock tree cells: $clock_cells"
 # hold cells by the ends they join
 set classes [hold_classes $block]
 set hold_total [tcl::mathop::+ 0 {*}[dict values $classes]]
-puts "hold buffers: $hold_total"
+set port_delays [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^port_delay_}]]
+puts "hold buffers: $hold_total, of them $port_delays delay cells behind input buffers"
 foreach key [lsort [dict keys $classes]] {
   puts [format "  %6d  %s" [dict get $classes $key] $key]
 }

@@ -91,10 +91,15 @@ export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-# The top's registers are clocked 25 ps ahead of the tiles' registers. Each
-# tile output feeds every entry of an egress buffer, where a hold fix costs a
-# cell for each entry, and each tile input takes a single cell.
-export CLOCK_TOP_LEAD = 25
+# The top's registers are clocked ahead of the tiles' registers, on the mean
+# of SS and FF. The balance works on global-route estimates, which put the
+# register tree about 14% late, so the routed lead comes out about 17 ps
+# larger: 48 ps at SS and 19 ps at FF. The register tree scales less between
+# corners than the trunk and the tile's own tree, so the two corners cannot
+# be set apart with buffers. The lead is chosen from the hold needs of both
+# directions: the routed top needed 462 tile-to-adapter cells at 12 ps at FF,
+# and 564 adapter-to-tile cells at 64 ps at SS.
+export CLOCK_TOP_LEAD = 16
 # With a tighter skew limit the tree builder kept a reserve for deliberate
 # skew and grew ten levels and 530 ps deep. At 80 ps it is five levels and
 # about 300 ps deep, with 25 ps of skew.
@@ -103,18 +108,24 @@ export CTS_ARGS = -clk_nets clock_registers -max_skew 80 -sink_clustering_size 3
 export SETUP_SLACK_MARGIN = 20
 
 # routing
-# Hold is repaired after a first global route, with the port budgets' reference
-# register picked again on its estimates. The margin covers the difference
-# between those estimates and extraction on a data path. The routed top is
-# checked again on extracted parasitics, and its last misses get cells of
-# their own before it is routed again.
+# Setup is repaired after a first global route, with the port budgets'
+# reference register picked again on its estimates. Hold waits for the
+# extracted layout, because the estimates of the clock wires are off by up to
+# 14%, and a repair on them padded paths that met hold once routed. The
+# routed repair keeps 20 ps of setup on the paths it pads, as the repairs
+# before routing do, which covers the gap between the flow's extraction and
+# sign-off at SS (about 5 ps) and the wires of the new cells. Only the nets
+# that it changes are routed again, and the stage ends with the timing of
+# its own routing (5_route_timing.rpt).
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export HOLD_SLACK_MARGIN = 15
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_hold.tcl
 export ROUTED_HOLD_MARGIN = 3
+export ROUTED_SETUP_MARGIN = 20
 export CLUSTER_PORT_DELAYS = hresetn
 export CLUSTER_PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export CLUSTER_INPUT_DELAY_PORTS = ingress*_data*
+export CLUSTER_INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final.tcl

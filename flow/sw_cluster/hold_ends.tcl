@@ -90,7 +90,7 @@ proc side {ends} {
 proc hold_classes {block} {
   set classes {}
   foreach inst [$block getInsts] {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(hold\d+|port_delay_\w+)$} [$inst getName]]} {
       dict incr classes "[side [ends $inst in]] -> [side [ends $inst out]]"
     }
   }

@@ -64,7 +64,7 @@ proc group_of {name cell} {
   if {[regexp {^(clk(buf|load)|clock_)} $name]} {
     return "clock network"
   }
-  if {[regexp {^hold\d+$} $name]} {
+  if {[regexp {^(hold\d+|port_delay_\w+)$} $name]} {
     return "hold cells"
   }
   return rest
