@@ -90,7 +90,7 @@ cluster-equiv: $(CLUSTER_EQUIV)/equiv.log
 
 # clock tree
 $(CLUSTER_STAMPS)/cts: $(CLUSTER_STAMPS)/place CLUSTER_FORCE
-	@$(STAMP) $@ $< $(CLUSTER_CONFIG) $(addprefix flow/sw_cluster/,cts_prepare.tcl clock_cells.tcl clock_trunk.tcl clock_balance.tcl cts.tcl) \
+	@$(STAMP) $@ $< $(CLUSTER_CONFIG) $(addprefix flow/sw_cluster/,cts_prepare.tcl clock_cells.tcl clock_trunk.tcl clock_balance.tcl cts.tcl scan_order.tcl) \
 	  $(foreach corner,slow typical fast,$(TILE_VIEWS)/sw_tile_$(corner).insertion)
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_STAMPS)/cts | $(CLUSTER_RESULTS)/3_place.odb
@@ -100,7 +100,7 @@ cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 
 # routing
 $(CLUSTER_STAMPS)/route: $(CLUSTER_STAMPS)/cts CLUSTER_FORCE
-	@$(STAMP) $@ $< $(CLUSTER_CONFIG) $(addprefix flow/sw_cluster/,clock_cells.tcl clock_balance.tcl route_repair.tcl route_hold.tcl)
+	@$(STAMP) $@ $< $(CLUSTER_CONFIG) $(addprefix flow/sw_cluster/,clock_cells.tcl clock_balance.tcl route_repair.tcl route_hold.tcl extract.tcl)
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_STAMPS)/route | $(CLUSTER_RESULTS)/4_cts.odb
 	$(call cluster_flow,clean_route do-route)

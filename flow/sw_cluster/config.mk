@@ -85,21 +85,23 @@ export POST_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
 export CLOCK_CELLS_TCL = $(CLUSTER_FLOW)/clock_cells.tcl
 export CLOCK_TRUNK_TCL = $(CLUSTER_FLOW)/clock_trunk.tcl
 export CLOCK_BALANCE_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
+export SCAN_ORDER_TCL = $(CLUSTER_FLOW)/scan_order.tcl
 export TILE_VIEWS
 export CLOCK_CORNERS = $(CORNERS)
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-# The top's registers are clocked ahead of the tiles' registers, on the mean
-# of SS and FF. The balance works on global-route estimates, which put the
-# register tree about 14% late, so the routed lead comes out about 17 ps
-# larger: 48 ps at SS and 19 ps at FF. The register tree scales less between
-# corners than the trunk and the tile's own tree, so the two corners cannot
-# be set apart with buffers. The lead is chosen from the hold needs of both
-# directions: the routed top needed 462 tile-to-adapter cells at 12 ps at FF,
-# and 564 adapter-to-tile cells at 64 ps at SS.
-export CLOCK_TOP_LEAD = 16
+# The top's registers are clocked ahead of the tiles' registers. The balance
+# works on global-route estimates on the mean of SS and FF, and the routed top
+# extracted as sign-off does it comes out about 20 ps further ahead, 39 ps at
+# SS and 17 ps at FF at a setting of 0. The register tree scales less between
+# corners than the trunk and the tile's own tree, so the two corners cannot be
+# set apart with buffers. The setting is chosen from the hold needs of both
+# directions, because the adapter-to-tile paths lose hold with a larger lead
+# and the tile-to-adapter paths, which fan out to every entry of an egress
+# buffer, with a smaller one.
+export CLOCK_TOP_LEAD = 0
 # With a tighter skew limit the tree builder kept a reserve for deliberate
 # skew and grew ten levels and 530 ps deep. At 80 ps it is five levels and
 # about 300 ps deep, with 25 ps of skew.
@@ -122,6 +124,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_hold.tcl
 export ROUTED_HOLD_MARGIN = 3
 export ROUTED_SETUP_MARGIN = 20
+export EXTRACT_TCL = $(CLUSTER_FLOW)/extract.tcl
+export EXTRACT_EXE ?= openroad
 export CLUSTER_PORT_DELAYS = hresetn
 export CLUSTER_PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export CLUSTER_INPUT_DELAY_PORTS = ingress*_data*

@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source $::env(CLUSTER_SDC)
 source $::env(CLOCK_TRUNK_TCL)
+source $::env(SCAN_ORDER_TCL)
 
 # Port delays count from the mean arrival of the built tree, so the
 # constraints are read again before timing is repaired. Hold waits for the

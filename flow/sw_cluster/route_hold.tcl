@@ -3,12 +3,26 @@
 # and the trunk's long wires further off, so a repair on them padded paths
 # that met hold once routed. Only the nets that this repair changes are
 # routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_2_hold.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_hold.spef
+#
+# The layout tool's own extraction gave the trunk nets 10 to 16% less
+# capacitance than sign-off's extraction of the same layout, and sign-off
+# missed hold by 1.2 ps at FF where this stage saw +4.0 ps. The routed top is
+# therefore written as DEF and extracted in the open tool the way sign-off
+# does it, and the parasitics are read back.
+proc open_extraction {name} {
+  set def $::env(RESULTS_DIR)/$name.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  if {[catch {exec $::env(EXTRACT_EXE) -no_init -exit $::env(EXTRACT_TCL) > $::env(LOG_DIR)/$name.extract.log 2>@1} message]} {
+    error "route hold: extraction of $name failed, see $::env(LOG_DIR)/$name.extract.log: $message"
+  }
+  file delete $def
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
 }
+open_extraction 5_2_hold
 set ::clock_tree_built 1
 source $::env(CLUSTER_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -150,14 +164,10 @@ dict for {name net} $trunk {
 utl::info FLW 948 "clock trunk: [dict size $trunk] nets held as special wiring through the route"
 
 # timing of the final routing
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
-}
+open_extraction 5_2_route
 
 set report [open $::env(REPORTS_DIR)/5_route_timing.rpt w]
-puts $report "routed top on the flow's extraction (5_2_route.spef), ps"
+puts $report "routed top, extracted as sign-off does it (5_2_route.spef), ps"
 puts $report "hold repair: [llength $added] cells added, $resized resized, [dict size $touched] nets routed again"
 
 # The layout mode is the one the repairs work on. Func is the mode that
