@@ -200,3 +200,142 @@ added for them.
        fails on a copy of the RTL whose fabric reset keeps the pending
        count
 
+
+
+Review of the release 1.1 plan
+==============================
+
+The plan for the top's hold-cell recovery and the routed repair stage was
+read against the release 1.0 records by a reviewer who had no part in it, who
+worked concrete cases through it. Each finding was checked and the plan
+changed before work began. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R14
+     - Clocking the south-edge capture registers later adds to the capture's
+       late clock. At FF each input bit was about 30 ps short, and 20 ps
+       later would make it about 51 ps short.
+     - high
+     - Clock the ingress entries earlier where their input setup allows
+       (tightest input +69.8 ps), and keep the registers that also drive
+       pins where they are.
+     - sign-off slack of the routed top in both modes, and the hold cells by
+       the ends they join
+     - closed: trial A3 clocked the ingress adapters 30 ps early with
+       ``in_ready`` left in place, and the moved mean arrival took the
+       tile-to-adapter paths to 4,863 cells. Each data input instead has a
+       delay input buffer and one delay cell for both entries. RELEASE_R14
+   * - R15
+     - The entry registers are about a fifth of the top's flops, so moving
+       them moves the mean arrival and the reference register. An offset
+       sized at FF grows about 1.67 times at SS, to about 47 ps before the
+       15.5 ps spread, over the 50 ps port-register limit, and every AHB
+       input (``hresetn`` into ``hresp`` included) loses about 6 ps of hold.
+     - high
+     - Name the hazards in the plan, size the shift at SS against 50 ps
+       less the measured spread, and check the ``hresetn`` cell again.
+     - sign-off clocks check, and flat timing of both levels
+     - closed: no register group is moved in the release (A3 was the only
+       trial that did). RELEASE_R15
+   * - R16
+     - Sign-off cannot time a database after global route, and the
+       global-route estimate is the error that made trials 3 and 4 of
+       release 1.0 pass in the flow and fail in sign-off by 5.5 and 11.4 ps.
+     - high
+     - Global route ranks ideas only. Each idea is judged on the routed and
+       extracted top with sign-off's slack and clocks checks and the flat
+       timing script.
+     - the trial table in the clock-tree record, with sign-off figures per
+       trial
+     - closed: JUDGED_R16
+   * - R17
+     - One balance on the mean of SS and FF cannot give the same lead at
+       both corners (54 and 21 ps at 1.0). Correcting the estimate alone
+       leaves about 41 and 8 ps, and moves hold onto the tile-to-adapter
+       paths at FF. The 10 to 26 ps by which the tile registers arrive late
+       in flat timing feeds every balance.
+     - medium
+     - Trace the tile arrival first, and set the lead per corner from both
+       directions' hold needs.
+     - the clock report at SS, TT and FF, and flat timing
+     - partly closed: the tile arrival was the clock slew at the tile pin,
+       and the views' insertion delay now agrees with flat timing within
+       0.6 ps. The corners could not be set apart with buffers, because the
+       register tree scales less between them than the trunk and the tile's
+       tree, so one setting is chosen from both directions' hold needs.
+       RELEASE_R17
+   * - R18
+     - The routed repair stage cannot keep the trunk's wires by fixed or
+       dont_touch marks, and it ended with a hold check only after a repair
+       at a setup margin of 0.
+     - medium
+     - Hold the trunk as special wiring or route the whole top again with a
+       written reason, and end the stage with extraction and the setup,
+       hold and clock figures of its own routing.
+     - the stage's own timing report against sign-off's slack
+     - closed: the stage holds 15 trunk nets as special wiring, routes only
+       the nets that its repair changed, keeps 20 ps of setup, and ends with
+       its own extraction and timing report. RELEASE_R18
+
+
+Review of the clock structure as built
+======================================
+
+The top's clock structure, as trial A9 built it on the release placement, was
+reviewed by a reviewer who had no part in it. The reviewer read the
+specification, the constraints, the flow's clock and repair scripts and the
+trial's reports and sign-off run, and timed the routed trial again in
+sessions of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Sign-off missed hold at FF by 1.2 ps (``htrans[1]`` to
+       ``u_ahb.hresp``) where the flow's routed stage reported +4.0 ps. The
+       layout tool's extraction gave the trunk's nets 12% to 19% less
+       capacitance than sign-off's extraction of the same layout, so
+       sign-off's arrivals were 13 to 35 ps later, and the repair kept a
+       margin of 3 ps.
+     - high
+     - The routed repair reads parasitics extracted from DEF in the open
+       tool as sign-off extracts them.
+     - trial A14 and the release run, sign-off slack in both modes
+     - closed: RELEASE_C1
+   * - C2
+     - The lead was chosen from the flow's figures (48 and 19 ps at SS and
+       FF). On sign-off's extraction it was 66 and 33 ps, so the
+       adapter-to-tile paths were the tight side at both corners (+28.1 and
+       +10.3 ps) while the tile-to-adapter paths had +127.3 and +47.6 ps.
+     - medium
+     - Choose the setting on arrivals extracted as sign-off does.
+     - trial A14 to A16, and the release run's sign-off and flat timing
+     - closed: the setting fell from 16 to 0 ps. RELEASE_C2
+   * - C3
+     - The tile's insertion delay is measured at one fixed slew per corner
+       (53, 42 and 37 ps), while sign-off's extraction of trial A9 gives the
+       tile pins 56 to 68 ps at SS and 39 to 50 ps at FF. The balance's
+       figure is off by a few ps, and the fixed slew goes stale without
+       notice when the trunk changes. Sign-off is not affected, because the
+       timing model is tabled by slew.
+     - low
+     - Measure the insertion delay at the slews that the built trunk gives,
+       and write the slew beside each figure.
+     - the clock report, with the slew at each tile pin
+     - open: the fixed slews stand in release 1.1

@@ -219,3 +219,226 @@ plus the insertion delay of the tile's views. That difference was not traced
 to a cause. Every path class still
 meets setup and hold in flat timing, with the adapter-to-tile hold the
 tightest at 24.4 ps at FF.
+
+
+Hold and area recovery for release 1.1
+======================================
+
+Release 1.0 measured
+--------------------
+
+The release build of 28c404c was read with ``make cluster-cell-report``,
+``cluster-power-report``, ``cluster-clock-report`` and the tile's report
+targets, before anything was changed.
+
+.. list-table:: Placed cells by kind, release 1.0 (taps, fill and blocks left out)
+   :header-rows: 1
+
+   * - Kind
+     - sw_tile
+     - sw_cluster
+   * - synthesized, unchanged, scan-swapped or resized
+     - 23,897
+     - 20,870
+   * - repair buffers and restructured gates
+     - 4,200
+     - 5,996
+   * - tie cells and the buffers behind them
+     - 0
+     - 1,991
+   * - clock tree (tree builder, trunk, trunk delay cells)
+     - 302
+     - 294
+   * - hold cells
+     - 1,714
+     - 4,432
+   * - ``hresetn`` delay cell
+     - 0
+     - 1
+   * - total (synthesized: 24,144 and 21,518)
+     - 30,113
+     - 33,584
+
+In the sustained workload at TT the top's own cells draw 15.31 mW: 4.34 mW in
+the clock network, 0.24 mW in the hold cells and 10.73 mW in the rest, of
+which 0.017 mW is leakage (sign-off's TT extraction; the report matches the
+sign-off power check to 0.01 mW). Inside the adapters the clock arrival
+spread 2.3 to 25.1 ps, and the worst hold-path skew between two registers of
+one adapter, with the reconvergence credit, was 12.3 to 61.7 ps at SS and 8.1
+to 33.5 ps at FF. The worst pairs were scan hops. The 4,432 hold cells split
+as 2,371 on south-edge inputs, 985 between adapter registers (873 of them
+padding a scan input), 469 adapter to tile, 191 tile to adapter, 189 on mesh
+links and 226 on the AHB, ring, scan and reset ports.
+
+Tile clock arrival
+------------------
+
+The tile's views measured the insertion delay with an ideal edge at the tile's
+``clk`` pin, while the trunk gives it 51 to 56 ps of slew at SS and 35 to 39 ps
+at FF. The tile's first clock buffer is slower with that slew, and the flat
+timing of release 1.0 had the tiles' registers 16.9 to 18.1 ps later at SS and
+8.2 to 8.8 ps later at FF than the tile pin plus the views' insertion delay.
+The pin load, the derate, the parasitics and the register count each
+accounted for less than 0.5 ps. The views now measure the insertion delay with
+the trunk's mean slew (53, 42 and 37 ps at SS, TT and FF): 246.9, 179.4 and
+140.2 ps, which brings the balance's figure within 0.6 ps of flat timing for
+every tile.
+
+Trials
+------
+
+Each trial took the placed top of release 1.0 through the clock tree, routing
+and the final stage with the scripts as they stood, against the tile views of
+release 1.0 with the new insertion delays. Hold cells count the repair's cells
+and the delay cells behind input buffers, all routed. The lead is the tiles'
+registers less the top's registers, from the flow's own extraction. Sign-off
+is ``signoff run --only slack,clocks`` on the trial's own output folder, and
+flat timing is the project's script on the same routed top (func mode, SS and
+FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold cells
+     - Placed cells
+     - Lead SS / FF
+     - Sign-off setup SS, hold SS / FF
+   * - A1
+     - a subtree for each adapter and for the slave, aligned to the latest;
+       hold repaired after global route (margin 15) and on the routed top
+     - 7,108
+     - 36,324
+     - 19.2 / 7.7
+     - +65.5, +6.7 / +4.9
+   * - A2
+     - A1 with a delay cell (HB4xp67) as the input buffer of each data input
+     - 6,695
+     - 35,942
+     - 18.0 / 7.0
+     - +10.6, +10.3 / +1.7
+   * - A3
+     - A1 with the ingress adapters 30 ps early, lead 12, margin 5
+     - 9,625
+     - 38,885
+     - -9.3 / -11.6
+     - not judged
+   * - A4
+     - the release's single tree, delay input buffers, margin 5
+     - 4,961
+     - 34,179
+     - 63.8 / 27.8
+     - +52.4, +23.2 / +10.9
+   * - A5
+     - A4 with hold repaired on the extracted routed top alone, only the
+       changed nets routed again
+     - 2,503
+     - 31,645
+     - 63.6 / 27.7
+     - JUDGE_A5
+   * - A6
+     - A5 with the adapter subtrees of A1
+     - 3,283
+     - 32,478
+     - 5.3 / -3.0
+     - JUDGE_A6
+   * - A7
+     - A5 with a second delay cell behind each data input buffer, lead 6
+     - 1,803
+     - 31,016
+     - 35.4 / 11.6
+     - +53.0, +30.5 / +10.1
+   * - A8
+     - A6 with the delay cells of A7, lead 43
+     - 1,825
+     - 31,110
+     - 34.2 / 11.9
+     - JUDGE_A8
+   * - A9
+     - A7 with lead 16
+     - 1,434
+     - 30,685
+     - 47.9 / 18.9
+     - +62.7, +27.0 / -1.2 (fail, ``htrans[1]`` to ``u_ahb.hresp``)
+   * - A11
+     - A9 with a tree built without regard to data paths
+     - 1,760
+     - 30,933
+     - 30.1 / 8.1
+     - not judged
+   * - A13
+     - A9 with the scan chains stitched again by clock leaf after the tree
+     - 1,394
+     - 30,519
+     - 39.5 / 15.0
+     - JUDGE_A13
+   * - A14
+     - A13 with the routed repair on parasitics extracted as sign-off does,
+       lead 0
+     - 1,007
+     - 30,146
+     - 20.0 / 3.7
+     - JUDGE_A14
+   * - A15
+     - A14 with lead -8
+     - 1,524
+     - 30,651
+     - 16.4 / 2.7
+     - not judged
+   * - A16
+     - A14 with lead -16
+     - 1,279
+     - 30,437
+     - 10.1 / 0.8
+     - not judged
+
+A10 (lead 12) placed the same delay buffers as A7 and gave the same layout.
+A12 (A11 with a skew limit of 30 ps) built the same tree as A11.
+
+The adapter subtrees did what they were meant to: the hold cells between
+registers of one adapter fell from 985 to 210 to 382. Aligning every subtree
+to the largest one made the top's registers about 50 ps later at FF, and the
+column and head nets that feed the subtrees were estimated far from their
+routed delay, so the south tile row came out up to 60 ps late after routing
+(A8) and the lead could not be predicted (A6). Clocking the ingress adapters
+early (A3) moved the mean arrival, and with it the reference register and the
+lead, until the tiles' outputs needed 4,863 cells. The single tree with every
+class fixed at its own cause gave the fewest cells.
+
+- The hold repair after the first global route worked on estimates that put
+  the top's tree up to 14% late and the trunk further off, and it padded
+  paths that met hold once routed (A4 to A5: 4,961 to 2,503).
+- Each south-edge data input lacks about 45 ps at FF. One delay cell behind a
+  delay input buffer covers both entries of the skid buffer, where the repair
+  padded each entry on its own (A5 to A7: 1,184 to 641 cells).
+- Most hold cells between adapter registers padded scan hops, which were
+  stitched by location before the tree existed and crossed its leaves. The
+  chains are stitched again after the tree, leaf by leaf in falling order of
+  arrival, and keep their flops (A9 to A13: 602 to 6).
+- The flow's own extraction gave the trunk's nets 10% to 16% less
+  capacitance than sign-off's, and A9 missed hold by 1.2 ps at FF in
+  sign-off where the flow saw +4.0 ps. The routed repair now reads
+  parasitics extracted from DEF in the open tool as sign-off does (A14).
+
+The lead is set on the mean of SS and FF, and the register tree scales less
+between corners than the trunk and the tile's own tree, so the routed lead at
+SS is 16 to 36 ps larger than at FF whatever the setting. A lead that suits
+the adapter-to-tile paths at SS leaves the tile-to-adapter paths short at FF,
+and small changes of the setting move several hundred cells between the two
+classes and the mesh links (A14 to A16). The setting of A14 was kept.
+
+What limits the hold cells
+--------------------------
+
+The aim was fewer than 1,000. The best trial, A14, has 1,007: 641 delay cells
+and 366 repair cells. The 640 delay cells on the data inputs are set by the
+port budgets, which the project keeps: the minimum input delay of 0 counts
+from the reference register's early clock, and the capture register's late
+clock carries the 5% derate on its whole latency of about 320 ps at FF, so
+each input needs about 45 ps of delay. Clocking the entries early enough to
+close that would take them about 45 ps from the mean at SS, against the
+port-register limit of 50 ps, less the 15 ps or so by which the tree itself
+places port registers from the mean. The
+remaining cells move by a few hundred with the lead and the trunk's routing
+from one run to the next. The release build's own count is given below.

@@ -94,14 +94,14 @@ export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # The top's registers are clocked ahead of the tiles' registers. The balance
 # works on global-route estimates on the mean of SS and FF, and the routed top
-# extracted as sign-off does it comes out about 20 ps further ahead, 39 ps at
-# SS and 17 ps at FF at a setting of 0. The register tree scales less between
-# corners than the trunk and the tile's own tree, so the two corners cannot be
-# set apart with buffers. The setting is chosen from the hold needs of both
-# directions, because the adapter-to-tile paths lose hold with a larger lead
-# and the tile-to-adapter paths, which fan out to every entry of an egress
-# buffer, with a smaller one.
-export CLOCK_TOP_LEAD = 0
+# extracted as sign-off does it comes out about 30 ps further ahead than the
+# setting. The register tree scales less between corners than the trunk and
+# the tile's own tree, so the two corners cannot be set apart with buffers.
+# The setting is chosen from the hold needs of both directions: on the
+# release placement 0 left 446 cells on adapter-to-tile paths, -20 left 1,354
+# on tile-to-adapter paths, which fan out to every entry of an egress buffer,
+# and -7 needed the fewest cells in all.
+export CLOCK_TOP_LEAD = -7
 # With a tighter skew limit the tree builder kept a reserve for deliberate
 # skew and grew ten levels and 530 ps deep. At 80 ps it is five levels and
 # about 300 ps deep, with 25 ps of skew.
