@@ -290,7 +290,8 @@ Trials
 Each trial took the placed top of release 1.0 through the clock tree, routing
 and the final stage with the scripts as they stood, against the tile views of
 release 1.0 with the new insertion delays. Hold cells count the repair's cells
-and the delay cells behind input buffers, all routed. The lead is the tiles'
+and the delay cells behind input buffers, all routed, and placed cells are
+counted as the clock report counts them, the eight tiles included. The lead is the tiles'
 registers less the top's registers, from the flow's own extraction. Sign-off
 is ``signoff run --only slack,clocks`` on the trial's own output folder, and
 flat timing is the project's script on the same routed top (func mode, SS and
@@ -393,6 +394,19 @@ FF).
      - 10.1 / 0.8
      - not judged
 
+   * - A17
+     - the scripts of A14 on the placement of release 1.1, lead 0
+     - 1,268
+     - 30,824
+     - 37.4 / 22.8 (sign-off's extraction)
+     - passes (the release's record run)
+   * - A18 to A21
+     - A17 with lead -10, -20, -7 and -13 (-15 gave the layout of -13)
+     - 1,031, 2,198, 954, 1,502
+     - 30,583 to 31,736
+     - -7: 25.5 / 17.2 (sign-off's extraction)
+     - -7 is the release 1.1 layout
+
 A10 (lead 12) placed the same delay buffers as A7 and gave the same layout.
 A12 (A11 with a skew limit of 30 ps) built the same tree as A11.
 
@@ -439,6 +453,5 @@ clock carries the 5% derate on its whole latency of about 320 ps at FF, so
 each input needs about 45 ps of delay. Clocking the entries early enough to
 close that would take them about 45 ps from the mean at SS, against the
 port-register limit of 50 ps, less the 15 ps or so by which the tree itself
-places port registers from the mean. The
-remaining cells move by a few hundred with the lead and the trunk's routing
-from one run to the next. The release build's own count is given below.
+places port registers from the mean. The remaining cells move by a few
+hundred with the lead and the trunk's routing from one run to the next.
