@@ -20,10 +20,12 @@ HANDOFF_LIBERTY_PORTS := ingress2_vector_data[77] ingress1_vector_valid egress1_
 	haddr[7] hwrite hresetn hresp hrdata[16] hreadyout
 HANDOFF_LIBERTY_TOLERANCE := 2.0
 
-# The model leaves out the carry-to-sum arcs inside the full adders, and
-# ingress1_scalar_valid reaches its registers through one. Its arcs are
-# listed in the comparison but not held to the tolerance.
-HANDOFF_LIBERTY_WAIVED := ingress1_scalar_valid
+# Ports listed here are compared but not held to the tolerance, and the check
+# fails when one of them no longer needs it. The model leaves out the
+# carry-to-sum arcs inside full adders; in the layout of release 1.0 that put
+# ingress1_scalar_valid 16.6 ps out at SS, and in release 1.1 no compared port
+# needs the waiver.
+HANDOFF_LIBERTY_WAIVED :=
 
 # The flows' own targets come first. With HANDOFF_FLOW empty the views are
 # taken from the databases as they stand, and no stage is run again.
