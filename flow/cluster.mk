@@ -149,6 +149,7 @@ CLUSTER_REPORT_DIR ?= $(REPORT_BUILD)/sw_cluster
 CLUSTER_REPORT_RESULTS = $(REPORT_BUILD)/sw_cluster/results/asap7/sw_cluster/base
 CLUSTER_REPORT_VIEWS ?= $(REPORT_BUILD)/sw_tile/views
 CLUSTER_POWER_SPEF ?= $(CLUSTER_REPORT_RESULTS)/6_final.spef
+CLUSTER_CLOCK_SPEF ?= $(CLUSTER_REPORT_RESULTS)/6_final.spef
 CLUSTER_ACTIVITY ?= $(REPORT_BUILD)/signoff/sw_cluster/activity/activity.tcl
 
 .PHONY: cluster-cell-report cluster-power-report
@@ -156,7 +157,7 @@ CLUSTER_ACTIVITY ?= $(REPORT_BUILD)/signoff/sw_cluster/activity/activity.tcl
 # clock arrival, hold-path skew by unit and hold cells by the ends they join
 $(CLUSTER_REPORT_DIR)/clock_report_%.rpt: $(CLUSTER_REPORT_RESULTS)/6_final.odb $(CLUSTER_REPORT_RESULTS)/6_final.spef \
     flow/sw_cluster/clock_report.tcl flow/sw_cluster/hold_ends.tcl
-	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_REPORT_RESULTS)/6_final.spef CLUSTER_SDC=$(CLUSTER_SDC) \
+	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_CLOCK_SPEF) CLUSTER_SDC=$(CLUSTER_SDC) \
 	  TILE_VIEWS=$(CLUSTER_REPORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call cluster_script,flow/sw_cluster/clock_report.tcl,$@.log) && mv $@.log $@
 
