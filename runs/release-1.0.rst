@@ -70,7 +70,7 @@ place, and the checkout was moved to a9e4c7f, which changes only that line of
 runs/signoff.csv, before the top's record check read it. No stage was built
 again after 28c404c: the moves from 28c404c to 9145449 and a9e4c7f changed
 only run records, documents and a report target, and every stage's content
-stamp stayed as it was. The commit tagged ``release-1.0`` adds this record and
+stamp stayed as it was. Commit db7224e adds this record and
 the figures of the documents, and changes no input of the build or of
 sign-off.
 
