@@ -233,7 +233,7 @@ changed before work began. No requirement was eased.
      - closed: trial A3 clocked the ingress adapters 30 ps early with
        ``in_ready`` left in place, and the moved mean arrival took the
        tile-to-adapter paths to 4,863 cells. Each data input instead has a
-       delay input buffer and one delay cell for both entries. RELEASE_R14
+       delay input buffer and one delay cell for both entries. In release 1.1 the 640 delay cells and 5 repair cells serve the south-edge inputs, where release 1.0 had 2,371 cells, and every port path meets hold at every corner in both modes in the top's sign-off.
    * - R15
      - The entry registers are about a fifth of the top's flops, so moving
        them moves the mean arrival and the reference register. An offset
@@ -245,7 +245,7 @@ changed before work began. No requirement was eased.
        less the measured spread, and check the ``hresetn`` cell again.
      - sign-off clocks check, and flat timing of both levels
      - closed: no register group is moved in the release (A3 was the only
-       trial that did). RELEASE_R15
+       trial that did). In release 1.1 the port registers lie within PORT_SKEW ps of the mean arrival (limit 50 ps), and flat timing across both levels meets setup by 19.7 ps and hold by 4.3 ps.
    * - R16
      - Sign-off cannot time a database after global route, and the
        global-route estimate is the error that made trials 3 and 4 of
@@ -256,7 +256,7 @@ changed before work began. No requirement was eased.
        timing script.
      - the trial table in the clock-tree record, with sign-off figures per
        trial
-     - closed: JUDGED_R16
+     - closed: A1, A2, A4 to A9, A13 and A14 were judged with sign-off's slack and clocks checks and flat timing on their routed tops. A5, A6, A8 and A9 met hold in the flow and missed it in sign-off by 1.1 to 11.4 ps, which led to C1. A3, A11, A15, A16 and A18 to A21 were ranked by their routed hold cells alone; A19 became the release layout, which sign-off judged in full.
    * - R17
      - One balance on the mean of SS and FF cannot give the same lead at
        both corners (54 and 21 ps at 1.0). Correcting the estimate alone
@@ -272,7 +272,7 @@ changed before work began. No requirement was eased.
        0.6 ps. The corners could not be set apart with buffers, because the
        register tree scales less between them than the trunk and the tile's
        tree, so one setting is chosen from both directions' hold needs.
-       RELEASE_R17
+       The routed lead of release 1.1, extracted as sign-off does, is 25.5 ps at SS and 17.2 ps at FF.
    * - R18
      - The routed repair stage cannot keep the trunk's wires by fixed or
        dont_touch marks, and it ended with a hold check only after a repair
@@ -284,7 +284,7 @@ changed before work began. No requirement was eased.
      - the stage's own timing report against sign-off's slack
      - closed: the stage holds 15 trunk nets as special wiring, routes only
        the nets that its repair changed, keeps 20 ps of setup, and ends with
-       its own extraction and timing report. RELEASE_R18
+       its own extraction and timing report. In release 1.1 the stage reports setup +27.8 ps at SS and hold +3.1 ps at FF, against +28.0 ps and +3.2 ps in sign-off.
 
 
 Review of the clock structure as built
@@ -317,7 +317,7 @@ sessions of its own.
      - The routed repair reads parasitics extracted from DEF in the open
        tool as sign-off extracts them.
      - trial A14 and the release run, sign-off slack in both modes
-     - closed: RELEASE_C1
+     - closed: the release's sign-off meets hold at FF by 3.2 ps, where the stage reports +3.1 ps, and trial A14 passed where A9 had failed.
    * - C2
      - The lead was chosen from the flow's figures (48 and 19 ps at SS and
        FF). On sign-off's extraction it was 66 and 33 ps, so the
@@ -326,7 +326,7 @@ sessions of its own.
      - medium
      - Choose the setting on arrivals extracted as sign-off does.
      - trial A14 to A16, and the release run's sign-off and flat timing
-     - closed: the setting fell from 16 to 0 ps. RELEASE_C2
+     - closed: the setting fell from 16 to 0 ps. With the setting of -7 ps the routed lead is 25.5 ps at SS and 17.2 ps at FF on sign-off's extraction, and the top needs 134 adapter-to-tile and 33 tile-to-adapter cells.
    * - C3
      - The tile's insertion delay is measured at one fixed slew per corner
        (53, 42 and 37 ps), while sign-off's extraction of trial A9 gives the

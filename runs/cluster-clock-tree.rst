@@ -337,13 +337,13 @@ FF).
      - 2,503
      - 31,645
      - 63.6 / 27.7
-     - JUDGE_A5
+     - +53.5, +22.1 / -1.1 (fail)
    * - A6
      - A5 with the adapter subtrees of A1
      - 3,283
      - 32,478
      - 5.3 / -3.0
-     - JUDGE_A6
+     - +1.7, +16.1 / -2.4 (fail)
    * - A7
      - A5 with a second delay cell behind each data input buffer, lead 6
      - 1,803
@@ -355,7 +355,7 @@ FF).
      - 1,825
      - 31,110
      - 34.2 / 11.9
-     - JUDGE_A8
+     - +29.6, -11.4 / -2.3 (fail)
    * - A9
      - A7 with lead 16
      - 1,434
@@ -373,14 +373,14 @@ FF).
      - 1,394
      - 30,519
      - 39.5 / 15.0
-     - JUDGE_A13
+     - +47.0, +22.7 / +10.3
    * - A14
      - A13 with the routed repair on parasitics extracted as sign-off does,
        lead 0
      - 1,007
      - 30,146
      - 20.0 / 3.7
-     - JUDGE_A14
+     - +52.1, +30.0 / +9.6
    * - A15
      - A14 with lead -8
      - 1,524
@@ -401,11 +401,11 @@ FF).
      - 37.4 / 22.8 (sign-off's extraction)
      - passes (the release's record run)
    * - A18 to A21
-     - A17 with lead -10, -20, -7 and -13 (-15 gave the layout of -13)
-     - 1,031, 2,198, 954, 1,502
+     - A17 with lead -10, -7, -20 and -13 (-15 gave the layout of -13)
+     - 1,031, 954, 2,198, 1,502
      - 30,583 to 31,736
      - -7: 25.5 / 17.2 (sign-off's extraction)
-     - -7 is the release 1.1 layout
+     - A19 (-7) is the release 1.1 layout
 
 A10 (lead 12) placed the same delay buffers as A7 and gave the same layout.
 A12 (A11 with a skew limit of 30 ps) built the same tree as A11.
@@ -418,7 +418,11 @@ routed delay, so the south tile row came out up to 60 ps late after routing
 (A8) and the lead could not be predicted (A6). Clocking the ingress adapters
 early (A3) moved the mean arrival, and with it the reference register and the
 lead, until the tiles' outputs needed 4,863 cells. The single tree with every
-class fixed at its own cause gave the fewest cells.
+class fixed at its own cause gave the fewest cells. A5, A6, A8 and A9 met hold
+in the flow and missed it in sign-off, by 1.1 to 11.4 ps, which traced to the
+flow's own extraction (below); A13 and A14 passed both checks. Flat timing of
+every judged trial met setup and hold, but it read the flow's own extraction
+of the top, so it did not see those misses either.
 
 - The hold repair after the first global route worked on estimates that put
   the top's tree up to 14% late and the trunk further off, and it padded
@@ -442,11 +446,52 @@ the adapter-to-tile paths at SS leaves the tile-to-adapter paths short at FF,
 and small changes of the setting move several hundred cells between the two
 classes and the mesh links (A14 to A16). The setting of A14 was kept.
 
+Routed repair stage
+-------------------
+
+The routed hold repair of release 1.0 destroyed every wire afterwards and
+routed the whole top again, so its final routing was never timed in the flow.
+The stage now routes again only the nets that its repair changed: the other
+cells are held in place while the new ones are legalized, the touched nets
+lose their wires, and an incremental global route and the detailed router
+follow. The router moves neighbours and routes fixed or dont_touch nets
+again, and fixed wires stall it, so the trunk's 15 nets are copied to special
+wiring for the route and their own wires are attached again afterwards. The
+stage stops if the router wired a held net or a held net came back with other
+shapes. It ends with a second extraction and a report of setup, hold and
+clock arrivals at SS, TT and FF (5_route_timing.rpt).
+
+On the release 1.0 layout the repair added 388 cells and routed 792 nets
+again in 2.9 s, where the whole top had taken 13.7 s, and the router ended
+with no violation. Its own figures, on the layout tool's extraction, were
+more optimistic than sign-off's by 16 ps at SS and 2.4 ps at FF for hold,
+which led to the extraction in the open tool.
+
+.. list-table:: Release 1.1, the stage's own timing against sign-off (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Stage (5_route_timing.rpt)
+     - Sign-off
+   * - setup, func, SS
+     - +27.8
+     - +28.0
+   * - hold, func, FF
+     - +3.1
+     - +3.2
+   * - hold, func, SS / TT
+     - +35.8 / +23.1
+     - R_SO_HOLD_SS_TT
+   * - cells added, nets routed again
+     - 248, 603
+     -
+
 What limits the hold cells
 --------------------------
 
-The aim was fewer than 1,000. The best trial, A14, has 1,007: 641 delay cells
-and 366 repair cells. The 640 delay cells on the data inputs are set by the
+The aim was fewer than 1,000. The release layout, A19, has 954: 641 delay
+cells and 313 repair cells, against 4,432 and one delay cell at release 1.0.
+The margin is small. The 640 delay cells on the data inputs are set by the
 port budgets, which the project keeps: the minimum input delay of 0 counts
 from the reference register's early clock, and the capture register's late
 clock carries the 5% derate on its whole latency of about 320 ps at FF, so
@@ -454,4 +499,5 @@ each input needs about 45 ps of delay. Clocking the entries early enough to
 close that would take them about 45 ps from the mean at SS, against the
 port-register limit of 50 ps, less the 15 ps or so by which the tree itself
 places port registers from the mean. The remaining cells move by a few
-hundred with the lead and the trunk's routing from one run to the next.
+hundred with the lead and the trunk's routing from one run to the next (A17
+to A21 on one placement: 954 to 2,198).

@@ -40,26 +40,6 @@ proc next_flop {net} {
   return ""
 }
 
-# whether a load pin leads to the port through buffers alone
-proc reaches_port {iterm port} {
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      return 1
-    }
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [reaches_port $load $port]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc leaf_of {flop} {
   foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -106,15 +86,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan order: chain $bit has no flops"
   }
   set start [[[lindex $flops 0] findITerm SI] getNet]
+
+  # The scan output moves to the new last flop at the input of its port
+  # buffer. A buffer on the way there may also drive functional loads of the
+  # old last flop, so it stays where it is.
+  set end_port [$block findBTerm "scan_out\[$bit\]"]
   set end_pin ""
-  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [reaches_port $iterm "scan_out\[$bit\]"]} {
-      set end_pin $iterm
+  foreach iterm [[$end_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set end_pin [[$iterm getInst] findITerm A]
     }
   }
-  set end_port [$block findBTerm "scan_out\[$bit\]"]
-  if {$end_pin eq "" && [$end_port getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
-    error "scan order: chain $bit does not end at its scan_out port"
+  if {$end_pin eq "" || [llength [[[$end_pin getInst] findITerm Y] getNet] getITerms]] != 1} {
+    error "scan order: scan_out\[$bit\] has no buffer of its own"
   }
 
   # leaves by arrival, latest first
@@ -154,13 +138,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_in connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  if {$end_pin ne ""} {
-    $end_pin disconnect
-    $end_pin connect $net
-  } else {
-    $end_port disconnect
-    $end_port connect $net
-  }
+  $end_pin disconnect
+  $end_pin connect $net
   incr moved [llength [lsearch -all -not -exact [lmap a $flops b $stitched { expr {$a eq $b} }] 1]]
   utl::info FLW 952 "chain $bit: [llength $stitched] flops on [dict size $leaves] clock leaves"
 }

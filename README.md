@@ -10,7 +10,7 @@ edge adapters and an AHB-Lite slave that loads routes and buffer programs into
 the tiles over a configuration ring. Routes and programs are static while a
 region runs, and tensors stream with valid and credit flow control.
 
-![Routed cluster of release 1.0: eight tiles over the south strip](doc/layout.png)
+![Routed cluster of release 1.1: eight tiles over the south strip](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 cycle rules are in [doc/interface.rst](doc/interface.rst), and the notes for
@@ -18,78 +18,91 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0: both levels are signed off under the release bars, which allow
-no open item. `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave
-SIGNOFF PASS for `sw_tile` and `sw_cluster`, and every own check passed. The
-build came from commit 28c404c and the run ended at commit a9e4c7f, which
-changed only the sign-off record; how the run was made is in
-[runs/release-1.0.rst](runs/release-1.0.rst). The figures below come from
-that run unless a row names another.
+Release 1.1: both levels are signed off under the release bars, which allow
+no open item. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+commit 76288f1 gave SIGNOFF PASS for `sw_tile` and `sw_cluster`, every own
+check passed, and `make handoff`, `make check-negative` and `make model`
+passed on the same commit. How the run was made, and its figures against
+release 1.0, are in [runs/release-1.1.rst](runs/release-1.1.rst). The figures
+below come from that run unless a row names another. Release 1.0 was signed
+off at commit 28c404c with its record renewed up to a9e4c7f, and its record
+stays in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 Closed: the full-size RTL and its twelve-run testbench, with 100% line and
 branch coverage and every mutant caught at both levels; the Murphi models of
 the link protocol and the hop pipeline; both levels placed, routed and
 streamed to GDS on the designed floorplan, within the outline goals; the top's
 clock structure, a trunk to the tile pins and a register tree balanced against
-the tile's insertion delay by script
-([runs/cluster-clock-tree.rst](runs/cluster-clock-tree.rst)); the whole
-sign-off of both levels; the project's own checks of the floorplan, targets,
-scan chains, four-state run and flat timing across both levels; design review
-findings R1 to R13 (doc/design_review.rst); the hand-off views built and read
-back by `make handoff`, with the Liberty model compared with the routed top in
-the integration notes. RTL freeze is declared at commit 0a6afa2, and the two
-RTL changes since, both for a failing bench run, are listed in the
-specification.
+the tile's insertion delay, measured with the slew that the trunk gives; the
+top's hold cells cut from 4,432 to 954 by fixing each class at its cause
+([runs/cluster-clock-tree.rst](runs/cluster-clock-tree.rst)); a routed repair
+stage that routes only what it changed and times its own routing; threshold
+recovery in the routed tile ([runs/tile-leakage.rst](runs/tile-leakage.rst));
+the whole sign-off of both levels; the project's own checks of the floorplan,
+targets, scan chains, four-state run and flat timing across both levels;
+design review findings R1 to R18 and the review of the clock structure as
+built, C1 and C2 (doc/design_review.rst); the hand-off views built and read
+back by `make handoff`, with every arc of the timing model under one
+convention and compared with the routed top at three corners. RTL freeze is
+declared at commit 0a6afa2, and the two RTL changes since, both for a failing
+bench run, are listed in the specification.
 
 Open, with nothing in `signoff/pending`:
 
-- The top still has 4,432 hold cells, against an aim of fewer than 1,000.
-  About 2,400 of them sit on the south-edge inputs, whose minimum input delay
-  of 0 is counted from the reference register with the 5% derate on both
-  clock paths, and the rest on register pairs inside the adapters and on the
-  tile links. The record of the clock tree gives the figures and what limits
-  them.
 - The fakeram7_128x64 cell in the merged GDS is empty, because the kit ships
   only an abstract of the macro. Every read-cycle and power figure that rests
-  on its typical-only Liberty is an estimate.
-- The tile's setup margin at SS is 5.4 ps (a mesh input into its buffer), and
+  on its typical-only Liberty is an estimate, and the macros hold 2.06 mW of
+  the tile's 2.09 mW of leakage at TT, which threshold recovery cannot reach.
+- The top's 954 hold cells meet the aim of fewer than 1,000 by a small
+  margin: 640 of them are delay cells that the south-edge port budgets need,
+  and the rest move by a few hundred with the lead from one layout to the
+  next.
+- The lead of the top's registers over the tiles' cannot be set apart at SS
+  and FF with buffers, and the tile's insertion delay is measured at one
+  fixed trunk slew per corner (review finding C3).
+- The tile's setup margin at SS is 5.9 ps (a mesh input into its buffer), and
   the ring input paths sit close to it (runs/tile-ring-path.rst).
 - A plane_start reset mutant in a write generator cannot be shown by any
   legal input, because the fabric reset empties the write buffer and a write
   never issues in the first cycle after it. Sign-off has not drawn it.
-- The top's DRC deck runs on a draw of 533 of the die's 2,664 windows of
+- The top's DRC deck runs on a draw of R_DRC_WINDOWS of the die's windows of
   10 um, so the rest of the top was not checked by it.
+- The own flat timing check reads the flow's own extraction of the top, which
+  gave the trunk 10% to 16% less capacitance than sign-off's; a run on
+  sign-off's extractions is recorded beside it in the release record.
 
 ## Targets and results
 
-Figures from the release run unless the run column names another.
+Figures from the release run at commit 76288f1 unless the run column names
+another.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +5.4 ps at SS, hold +4.7 ps at FF; top: setup +60.4 ps at SS, hold +4.7 ps at FF; flat: setup +62.7 ps at SS, hold +4.3 ps at FF | sign-off of each level, `make flat-timing` |
-| scan shift, own mode | 10 ns | tile: setup +4.68 ns at SS; top: +0.95 ns at SS | sign-off of each level |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | R_TABLE_CLOCK | sign-off of each level, `make flat-timing` |
+| scan shift, own mode | 10 ns | R_TABLE_SHIFT | sign-off of each level |
 | scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 555; all 140 flush | `make scan`, `scripts/check_floorplan.py` |
 | south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster |
 | AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster |
-| port registers against the mean clock arrival | 50 ps | tile 7.2 ps, top 15.5 ps at SS | sign-off clocks check |
-| SLVT share | at most 35% of cells | tile 8.7%, top 2.1%, all levels 7.9% | `scripts/check_targets.py` |
+| port registers against the mean clock arrival | 50 ps | R_TABLE_PORT | sign-off clocks check |
+| SLVT share | at most 35% of cells | R_TABLE_SLVT | `scripts/check_targets.py` |
 | tile utilization | 46% at the start | 45.9% at the floorplan, 48.2% routed | `scripts/check_targets.py` |
 | channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` |
 | routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check |
-| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.223% worst rail; top: VDD 1.53%, VSS 1.87% at the bump feed points | sign-off ir check |
+| static IR drop | 0.5% tile, 2.5% top (3% per rail) | R_TABLE_IR | sign-off ir check |
 | outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check |
 | cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,518 | sign-off size check, synthesis |
+| hold cells in the top | fewer than 1,000 | 954: 313 from the repair and 640 delay cells on the data inputs, with one on `hresetn` (4,432 at release 1.0) | `make cluster-clock-report` |
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles, checked at the egress edge ([runs/memory-change.rst](runs/memory-change.rst)) | bench `r1_read_latency` |
 | edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload` |
 | slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
-| read cycle at SS | positive slack | 525.5 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py` |
+| read cycle at SS | positive slack | R_TABLE_READ (estimate) | `make handoff`, `scripts/bank_map.py` |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| power, workload | none stated | tile 21.65 mW (6.83 mW in the macros); cluster 188.5 mW, of which 15.3 mW in the top's own cells | sign-off power check |
+| power, workload | none stated | R_TABLE_POWER | sign-off power check |
 
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
 specification gives the corrected size, with the top's size by unit. The
-routed tile has 30,113 cells and the routed top 33,584 with buffers, clock
+routed tile has 30,113 cells and the routed top 30,501 with buffers, clock
 tree and hold cells, and the cluster holds 128 macros.
 
 ## Bank map
@@ -140,9 +153,10 @@ The project needs these tools on the path:
 | `make all` | both levels from RTL to GDS, the tile first |
 | `make signoff` | both levels from a clean checkout, sign-off of each, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
 | `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the top's sign-off) |
-| `make cluster-clock-report` | clock arrival by unit and hold cells by the ends they join, on the routed top at each corner |
+| `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the routed top at each corner |
+| `make cluster-cell-report`, `cluster-power-report`, `tile-cell-report`, `tile-power-report` | placed cells by kind, and workload power at TT split into clock, hold cells and the rest, on a routed build |
 | `make check-negative` | each own check on a damaged input, which it must fail |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the slow Liberty model's port arcs against the routed top in `liberty_check.rst` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the Liberty model's port arcs against the routed top at three corners in `liberty_check.rst` |
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a larger disk.
