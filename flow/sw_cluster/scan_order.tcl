@@ -97,7 +97,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set end_pin [[$iterm getInst] findITerm A]
     }
   }
-  if {$end_pin eq "" || [llength [[[$end_pin getInst] findITerm Y] getNet] getITerms]] != 1} {
+  if {$end_pin eq "" || [llength [[[[$end_pin getInst] findITerm Y] getNet] getITerms]] != 1} {
     error "scan order: scan_out\[$bit\] has no buffer of its own"
   }
 
