@@ -4,19 +4,19 @@ sw_cluster,bench_ingress_gbps,64
 sw_cluster,bench_slowest_output_vectors_per_cycle,1
 sw_cluster,bench_workload_window_end_ns,3358
 sw_cluster,bench_workload_window_start_ns,2334
-sw_cluster,cell_area_um2,4587.47
+sw_cluster,cell_area_um2,4583.31
 sw_cluster,core_area_um2,256267
 sw_cluster,die_area_um2,257954
 sw_cluster,excepted_endpoints,156
 sw_cluster,exceptions,5
-sw_cluster,hold_slack_ns,0.003227
+sw_cluster,hold_slack_ns,0.002998
 sw_cluster,max_delays_ns,1
 sw_cluster,period_ns,1
-sw_cluster,power_mw,188.278
-sw_cluster,setup_slack_ns,0.027958
+sw_cluster,power_mw,188.285
+sw_cluster,setup_slack_ns,0.024362
 sw_cluster,synth_cells,21518
 sw_cluster,timed_endpoints,43363
-sw_cluster,wire_length_um,421821
+sw_cluster,wire_length_um,421825
 sw_tile,bench_egress_gbps,64
 sw_tile,bench_ingress_gbps,64
 sw_tile,bench_slowest_output_vectors_per_cycle,1
