@@ -233,7 +233,7 @@ changed before work began. No requirement was eased.
      - closed: trial A3 clocked the ingress adapters 30 ps early with
        ``in_ready`` left in place, and the moved mean arrival took the
        tile-to-adapter paths to 4,863 cells. Each data input instead has a
-       delay input buffer and one delay cell for both entries. In release 1.1 the 640 delay cells and 5 repair cells serve the south-edge inputs, where release 1.0 had 2,371 cells, and every port path meets hold at every corner in both modes in the top's sign-off.
+       delay input buffer and one delay cell for both entries. In release 1.1 the 640 delay cells and 8 repair cells serve the south-edge inputs, where release 1.0 had 2,371 cells, and every port path meets hold at every corner in both modes in the top's sign-off.
    * - R15
      - The entry registers are about a fifth of the top's flops, so moving
        them moves the mean arrival and the reference register. An offset
@@ -272,7 +272,7 @@ changed before work began. No requirement was eased.
        0.6 ps. The corners could not be set apart with buffers, because the
        register tree scales less between them than the trunk and the tile's
        tree, so one setting is chosen from both directions' hold needs.
-       The routed lead of release 1.1, extracted as sign-off does, is 25.5 ps at SS and 17.2 ps at FF.
+       The routed lead of release 1.1, on sign-off's extraction, is 22.6 ps at SS and 15.2 ps at FF.
    * - R18
      - The routed repair stage cannot keep the trunk's wires by fixed or
        dont_touch marks, and it ended with a hold check only after a repair
@@ -284,7 +284,7 @@ changed before work began. No requirement was eased.
      - the stage's own timing report against sign-off's slack
      - closed: the stage holds 15 trunk nets as special wiring, routes only
        the nets that its repair changed, keeps 20 ps of setup, and ends with
-       its own extraction and timing report. In release 1.1 the stage reports setup +27.8 ps at SS and hold +3.1 ps at FF, against +28.0 ps and +3.2 ps in sign-off.
+       its own extraction and timing report. On the release 1.1 layout the stage reports setup +24.8 ps at SS and hold +2.9 ps at FF, against +24.4 ps and +3.0 ps in sign-off.
 
 
 Review of the clock structure as built
@@ -317,7 +317,7 @@ sessions of its own.
      - The routed repair reads parasitics extracted from DEF in the open
        tool as sign-off extracts them.
      - trial A14 and the release run, sign-off slack in both modes
-     - closed: the release's sign-off meets hold at FF by 3.2 ps, where the stage reports +3.1 ps, and trial A14 passed where A9 had failed.
+     - closed: sign-off meets hold at FF by 3.0 ps on the release 1.1 layout, where the stage reports +2.9 ps, and trial A14 passed where A9 had failed.
    * - C2
      - The lead was chosen from the flow's figures (48 and 19 ps at SS and
        FF). On sign-off's extraction it was 66 and 33 ps, so the
@@ -326,7 +326,7 @@ sessions of its own.
      - medium
      - Choose the setting on arrivals extracted as sign-off does.
      - trial A14 to A16, and the release run's sign-off and flat timing
-     - closed: the setting fell from 16 to 0 ps. With the setting of -7 ps the routed lead is 25.5 ps at SS and 17.2 ps at FF on sign-off's extraction, and the top needs 134 adapter-to-tile and 33 tile-to-adapter cells.
+     - closed: the setting fell from 16 to 0 ps. With the setting of -7 ps the routed lead of release 1.1 is 22.6 ps at SS and 15.2 ps at FF on sign-off's extraction, and the top needs 73 adapter-to-tile and 39 tile-to-adapter cells.
    * - C3
      - The tile's insertion delay is measured at one fixed slew per corner
        (53, 42 and 37 ps), while sign-off's extraction of trial A9 gives the

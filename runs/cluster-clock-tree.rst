@@ -405,7 +405,7 @@ FF).
      - 1,031, 954, 2,198, 1,502
      - 30,583 to 31,736
      - -7: 25.5 / 17.2 (sign-off's extraction)
-     - A19 (-7) is the release 1.1 layout
+     - A19 (-7) was chosen
 
 A10 (lead 12) placed the same delay buffers as A7 and gave the same layout.
 A12 (A11 with a skew limit of 30 ps) built the same tree as A11.
@@ -467,32 +467,30 @@ with no violation. Its own figures, on the layout tool's extraction, were
 more optimistic than sign-off's by 16 ps at SS and 2.4 ps at FF for hold,
 which led to the extraction in the open tool.
 
-.. list-table:: Release 1.1, the stage's own timing against sign-off (ps)
+.. list-table:: Release 1.1 layout, the stage's own timing against sign-off's (ps, sign-off run of the record at f7ec0dd)
    :header-rows: 1
 
    * - Figure
      - Stage (5_route_timing.rpt)
      - Sign-off
-   * - setup, func, SS
-     - +27.8
-     - +28.0
-   * - hold, func, FF
-     - +3.1
-     - +3.2
-   * - hold, func, SS / TT
-     - +35.8 / +23.1
-     - R_SO_HOLD_SS_TT
+   * - setup, func, SS / TT / FF
+     - +24.8 / +163.8 / +234.8
+     - +24.4 / +163.9 / +235.0
+   * - hold, func, SS / TT / FF
+     - +35.8 / +23.1 / +2.9
+     - +35.8 / +23.1 / +3.0
    * - cells added, nets routed again
-     - 248, 603
+     - 195, 489
      -
 
 What limits the hold cells
 --------------------------
 
-The aim was fewer than 1,000. The release layout, A19, has 954: 641 delay
-cells and 313 repair cells, against 4,432 and one delay cell at release 1.0.
-The margin is small. The 640 delay cells on the data inputs are set by the
-port budgets, which the project keeps: the minimum input delay of 0 counts
+The aim was fewer than 1,000. The release layout is A19 with the scan output
+of each chain moved at its port buffer (the release record gives why), and it
+has 889: 641 delay cells and 248 repair cells, against 4,432 and one delay
+cell at release 1.0. The margin is small. The 640 delay cells on the data
+inputs are set by the port budgets, which the project keeps: the minimum input delay of 0 counts
 from the reference register's early clock, and the capture register's late
 clock carries the 5% derate on its whole latency of about 320 ps at FF, so
 each input needs about 45 ps of delay. Clocking the entries early enough to

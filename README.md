@@ -34,7 +34,7 @@ the link protocol and the hop pipeline; both levels placed, routed and
 streamed to GDS on the designed floorplan, within the outline goals; the top's
 clock structure, a trunk to the tile pins and a register tree balanced against
 the tile's insertion delay, measured with the slew that the trunk gives; the
-top's hold cells cut from 4,432 to 954 by fixing each class at its cause
+top's hold cells cut from 4,432 to 889 by fixing each class at its cause
 ([runs/cluster-clock-tree.rst](runs/cluster-clock-tree.rst)); a routed repair
 stage that routes only what it changed and times its own routing; threshold
 recovery in the routed tile ([runs/tile-leakage.rst](runs/tile-leakage.rst));
@@ -53,7 +53,7 @@ Open, with nothing in `signoff/pending`:
   only an abstract of the macro. Every read-cycle and power figure that rests
   on its typical-only Liberty is an estimate, and the macros hold 2.06 mW of
   the tile's 2.09 mW of leakage at TT, which threshold recovery cannot reach.
-- The top's 954 hold cells meet the aim of fewer than 1,000 by a small
+- The top's 889 hold cells meet the aim of fewer than 1,000 by a small
   margin: 640 of them are delay cells that the south-edge port budgets need,
   and the rest move by a few hundred with the lead from one layout to the
   next.
@@ -91,7 +91,7 @@ another.
 | static IR drop | 0.5% tile, 2.5% top (3% per rail) | R_TABLE_IR | sign-off ir check |
 | outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check |
 | cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,518 | sign-off size check, synthesis |
-| hold cells in the top | fewer than 1,000 | 954: 313 from the repair and 640 delay cells on the data inputs, with one on `hresetn` (4,432 at release 1.0) | `make cluster-clock-report` |
+| hold cells in the top | fewer than 1,000 | 889: 248 from the repair and 640 delay cells on the data inputs, with one on `hresetn` (4,432 at release 1.0) | `make cluster-clock-report` |
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles, checked at the egress edge ([runs/memory-change.rst](runs/memory-change.rst)) | bench `r1_read_latency` |
 | edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload` |
 | slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
@@ -102,7 +102,7 @@ another.
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
 specification gives the corrected size, with the top's size by unit. The
-routed tile has 30,113 cells and the routed top 30,501 with buffers, clock
+routed tile has 30,113 cells and the routed top 30,397 with buffers, clock
 tree and hold cells, and the cluster holds 128 macros.
 
 ## Bank map
