@@ -1,0 +1,173 @@
+Release 1.1
+===========
+
+Release 1.1 recovers the area and power that hold repair spent at the top and
+part of the leakage of the tile's low-threshold cells, makes the top's last
+repair stage time its own routing, and corrects the hand-off of release 1.0.
+The function does not change, and ``tb/`` is the locked testbench of release
+1.0. Both levels were signed off under the release bars (``signoff run
+--release``), which allow no open item, by one ``make signoff`` at commit
+de8cf73.
+
+Commands
+--------
+
+The times are wall clock on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checkout
+     - Verdict
+     - Time
+   * - ``make tile-final tile-views``, ``make cluster``, a whole sign-off of
+       the tile, then ``signoff run --only
+       slack,size,placement,routing,power,sdc,exceptions,constrained
+       --record`` at both levels
+     - a clean checkout of 88d4a7f, moved to 041036d before the top was
+       built again
+     - figures of both levels written to runs/signoff.csv, committed as
+       b9b5c64
+     - 36 min for the two record runs
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - a clean checkout of 76288f1
+     - ``SIGNOFF PASS sw_tile``; the top's sign-off stopped by hand after
+       ``FAIL equiv``: two egress entries, ``u_egress1_vector.entry[474]``
+       and ``u_egress2_vector.entry[418]``, had next states that differed
+       from the synthesized netlist
+     - 38 min to the top's equivalence check
+   * - ``make cluster``, then ``signoff run signoff/sw_cluster.toml --only
+       equiv,slack,size,placement,routing,power,sdc,exceptions,constrained
+       --record``
+     - the same checkout, moved to f1d10c3
+     - equiv, slack, size, placement, routing, power, sdc, exceptions and constrained pass; the figures were committed as de8cf73
+     - 5 min for the top from its clock tree, 22 min for the checks
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - the same checkout, moved to de8cf73
+     - R_VERDICTS
+     - R_TIME
+   * - ``make handoff``
+     - de8cf73
+     - R_HANDOFF
+     - R_HANDOFF_TIME
+   * - ``make check-negative``
+     - de8cf73
+     - R_NEGATIVE
+     - R_NEGATIVE_TIME
+   * - ``make model``
+     - de8cf73
+     - R_MODEL
+     - R_MODEL_TIME
+   * - ``.ci/run`` with an empty HOME, in a clean checkout of its own
+     - R_CI_COMMIT
+     - R_CI
+     - R_CI_TIME
+
+The first release commit, 2c12aa9, was left before its sign-off reached the
+top, because its hand-off check still waived ``ingress1_scalar_valid``, which
+holds the tolerance on the new layout, and the check fails on a waiver that
+is not needed. Commit 76288f1 dropped the waiver. Its release run passed the
+tile and failed the top's equivalence check. The scan chains are stitched
+again after the clock tree, and at the end of two chains the path to the scan
+output ran through a buffer that also drove the old last flop's own hold
+path, so moving that buffer's input changed the two entries' logic. Commit
+f1d10c3 moves the scan output at the port buffer's input instead. The trials
+of the clock-tree record ran with the same fault, which their checks (slack,
+clocks and flat timing) could not see.
+
+Verdict lines
+-------------
+
+::
+
+R_VERDICT_LINES
+
+Against release 1.0
+-------------------
+
+The top's cells by kind, hold cells and power come from
+``make cluster-cell-report``, ``cluster-clock-report`` and
+``cluster-power-report`` on the release build, the power on sign-off's own
+TT extraction with the activity of sign-off's workload run. The lead is the
+tiles' registers (tile pin plus the tile's insertion delay) less the top's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - hold cells in the top
+     - 4,432 and the ``hresetn`` delay cell
+     - 248 and 641 delay cells behind input buffers (889)
+   * - placed cells in the top, taps, fill and tiles left out
+     - 33,584
+     - 30,397
+   * - of them synthesized / repair buffers and gates / tie cells and their
+       buffers / clock tree
+     - 20,870 / 5,996 / 1,991 / 294
+     - 21,479 / 5,726 / 1,991 / 312
+   * - placed cells in the tile
+     - 30,113
+     - 30,113
+   * - the top's own cells in the workload at TT: all / clock network / hold
+       cells / the rest
+     - 15.31 / 4.34 / 0.24 / 10.73 mW
+     - 15.27 / 4.49 / 0.09 / 10.68 mW
+   * - the top's leakage at TT
+     - 0.017 mW
+     - 0.012 mW
+   * - cluster power at TT
+     - 188.5 mW
+     - R_CLUSTER_POWER
+   * - tile leakage at TT (sign-off power) / at SS (default activity)
+     - 2.103 / 2.286 mW
+     - 2.090 / 2.222 mW
+   * - tile flavours, RVT / LVT / SLVT
+     - 23,070 / 4,417 / 2,626
+     - 26,585 / 1,785 / 1,743
+   * - insertion delay of the top, SS / TT / FF (sign-off clocks check)
+     - 535.3 / 400.1 / 320.7 ps
+     - R_LATENCY
+   * - skew of the top's registers, port registers from the mean
+     - 29.5 ps, 15.5 ps
+     - R_SKEW
+   * - worst hold-path skew inside one adapter, SS / FF
+     - 12.3 to 61.7 / 8.1 to 33.5 ps (flow's extraction)
+     - 8.5 to 50.3 / 3.9 to 31.2 ps (sign-off's extraction)
+   * - lead of the top's registers, SS / FF
+     - 54 / 21 ps (flow's extraction), 64 to 80 / 26 to 31 ps in flat timing
+     - 22.6 / 15.2 ps (sign-off's extraction)
+   * - tile setup SS, hold FF
+     - +5.4, +4.7 ps
+     - R_TILE_SLACK
+   * - top setup SS, hold FF
+     - +60.4, +4.7 ps
+     - R_TOP_SLACK
+   * - flat timing, setup SS, hold FF
+     - +62.7, +4.3 ps
+     - R_FLAT
+   * - static drop of the top, VDD / VSS
+     - 1.53% / 1.87%
+     - R_IR
+
+The local skew inside the adapters is that of the single register tree and
+changed little. The hold cells between adapter registers fell from 985 to 10
+because the scan chains now follow the tree's leaves, not because the skew
+fell. The release 1.1 figures of the clock report read sign-off's extraction
+(``CLUSTER_CLOCK_SPEF``), and those of release 1.0
+the flow's own.
+
+Not run or not met
+------------------
+
+- The top's 889 hold cells meet the aim of fewer than 1,000 by a small
+  margin, and the count moves by a few hundred with the lead from one layout
+  to the next. The clock-tree record gives the trials and what limits it.
+- The tile's leakage fell by 0.013 mW at TT, because 2.06 mW of its 2.09 mW
+  sits in the 16 macros, which a flavour swap cannot reach.
+- The lead cannot be set apart at SS and FF with buffers, and one setting is
+  chosen from both directions' hold needs.
+- R_NOT_RUN

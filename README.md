@@ -95,7 +95,7 @@ another.
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles, checked at the egress edge ([runs/memory-change.rst](runs/memory-change.rst)) | bench `r1_read_latency` |
 | edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload` |
 | slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
-| read cycle at SS | positive slack | R_TABLE_READ (estimate) | `make handoff`, `scripts/bank_map.py` |
+| read cycle at SS | positive slack | 525.5 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py` |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | power, workload | none stated | R_TABLE_POWER | sign-off power check |
 
@@ -117,7 +117,7 @@ estimate because the macro Liberty is typical only.
 | bank | words | deep half 0 (bit 7 = 0) | deep half 1 (bit 7 = 1) | slack half 0 / half 1 |
 | --- | --- | --- | --- | --- |
 | 0 | 0 to 255 | `u_bank0.u_half0.u_ram_low`, `u_ram_high` | `u_bank0.u_half1.u_ram_low`, `u_ram_high` | 525.5 / 525.8 ps |
-| 1 | 256 to 511 | `u_bank1.u_half0.u_ram_low`, `u_ram_high` | `u_bank1.u_half1.u_ram_low`, `u_ram_high` | 562.3 / 557.0 ps |
+| 1 | 256 to 511 | `u_bank1.u_half0.u_ram_low`, `u_ram_high` | `u_bank1.u_half1.u_ram_low`, `u_ram_high` | 550.5 / 545.5 ps |
 | 2 | 512 to 767 | `u_bank2.u_half0.u_ram_low`, `u_ram_high` | `u_bank2.u_half1.u_ram_low`, `u_ram_high` | 533.4 / 526.9 ps |
 | 3 | 768 to 1023 | `u_bank3.u_half0.u_ram_low`, `u_ram_high` | `u_bank3.u_half1.u_ram_low`, `u_ram_high` | 571.8 / 572.2 ps |
 
