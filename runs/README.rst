@@ -295,3 +295,58 @@ violation count. A record follows for each run that decided something.
      - 0
      - 23,412 die
      - tile-leakage
+   * - hold recovery trial A9, on the placement of release 1.0
+     - 88d4a7f
+     - sw_cluster
+     - routed, sign-off slack and clocks: hold fails at FF
+     - +62.7
+     - 0
+     - -1.2
+     - not recorded
+     - 0
+     - 257,954 die
+     - cluster-clock-tree
+   * - hold recovery trial A14, on the placement of release 1.0
+     - 21855ff
+     - sw_cluster
+     - routed, sign-off slack and clocks pass
+     - +52.1
+     - 0
+     - +9.6
+     - not recorded
+     - 0
+     - 257,954 die
+     - cluster-clock-tree
+   * - release 1.1, first run
+     - 76288f1
+     - sw_tile, sw_cluster
+     - tile SIGNOFF PASS under the release bars; the top failed equivalence on two egress entries and was stopped
+     - +5.9 tile
+     - 0
+     - +4.7 tile
+     - 3 tile
+     - 0
+     - 23,412 die
+     - release-1.1
+   * - release 1.1
+     - de8cf73
+     - sw_tile
+     - R_TILE_STAGE
+     - +5.9
+     - 0
+     - +4.7
+     - 3
+     - 0
+     - 23,412 die
+     - release-1.1, tile-leakage
+   * - release 1.1
+     - de8cf73
+     - sw_cluster
+     - R_TOP_STAGE
+     - +24.4
+     - 0
+     - +3.0
+     - 18 tracks, 2 edges short
+     - 0
+     - 257,954 die
+     - release-1.1, cluster-clock-tree
