@@ -49,20 +49,26 @@ The times are wall clock on 15 cores.
      - R_TIME
    * - ``make handoff``
      - de8cf73
-     - R_HANDOFF
-     - R_HANDOFF_TIME
+     - every view built and read back; ``LIBERTY CHECK PASS: 216 arcs at 3
+       corners, the largest difference 1.1 ps (tolerance 2.0 ps), 0 arcs
+       waived``
+     - 2 min 1 s
    * - ``make check-negative``
      - de8cf73
-     - R_NEGATIVE
-     - R_NEGATIVE_TIME
+     - every case as expected: floorplan 16 of 16, targets 6 of 6, scan
+       shift 3, four-state 2, flat timing 2, unit size, Liberty check 5 of 5
+       (run after ``make check-floorplan``, which writes the placed DEFs that
+       it reads, and once the top's sign-off had written its timing folder)
+     - 5 min 18 s
    * - ``make model``
      - de8cf73
-     - R_MODEL
-     - R_MODEL_TIME
+     - every model passed, and the rate model at depth 3 gave its expected
+       counterexample
+     - 54 s
    * - ``.ci/run`` with an empty HOME, in a clean checkout of its own
-     - R_CI_COMMIT
-     - R_CI
-     - R_CI_TIME
+     - 7a923c4, which changes only documents and the record after de8cf73
+     - passed
+     - 13 min 18 s
 
 The first release commit, 2c12aa9, was left before its sign-off reached the
 top, because its hand-off check still waived ``ingress1_scalar_valid``, which
@@ -142,7 +148,7 @@ registers.
      - 22.6 / 15.2 ps (sign-off's extraction)
    * - tile setup SS, hold FF
      - +5.4, +4.7 ps
-     - R_TILE_SLACK
+     - +5.9, +4.7 ps
    * - top setup SS, hold FF
      - +60.4, +4.7 ps
      - R_TOP_SLACK

@@ -68,8 +68,9 @@ Open, with nothing in `signoff/pending`:
 - The top's DRC deck runs on a draw of R_DRC_WINDOWS of the die's windows of
   10 um, so the rest of the top was not checked by it.
 - The own flat timing check reads the flow's own extraction of the top, which
-  gave the trunk 10% to 16% less capacitance than sign-off's; a run on
-  sign-off's extractions is recorded beside it in the release record.
+  gave the trunk 10% to 16% less capacitance than sign-off's. The same script
+  on both levels' sign-off netlists and extractions met setup by 24.5 ps and
+  hold by 3.0 ps (release record).
 
 ## Targets and results
 
