@@ -265,10 +265,10 @@ which 0.017 mW is leakage (sign-off's TT extraction; the report matches the
 sign-off power check to 0.01 mW). Inside the adapters the clock arrival
 spread 2.3 to 25.1 ps, and the worst hold-path skew between two registers of
 one adapter, with the reconvergence credit, was 12.3 to 61.7 ps at SS and 8.1
-to 33.5 ps at FF. The worst pairs were scan hops. The 4,432 hold cells split
-as 2,371 on south-edge inputs, 985 between adapter registers (873 of them
-padding a scan input), 469 adapter to tile, 191 tile to adapter, 189 on mesh
-links and 226 on the AHB, ring, scan and reset ports.
+to 33.5 ps at FF, and most of the worst pairs were scan hops. The 4,432 hold
+cells split as 2,371 on south-edge inputs, 985 between adapter registers, 469
+adapter to tile, 191 tile to adapter, 189 on mesh links and 226 on the AHB,
+ring, scan and reset ports, and 873 of them in all padded a scan input.
 
 Tile clock arrival
 ------------------

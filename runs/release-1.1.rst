@@ -40,8 +40,10 @@ The times are wall clock on 15 cores.
    * - ``make cluster``, then ``signoff run signoff/sw_cluster.toml --only
        equiv,slack,size,placement,routing,power,sdc,exceptions,constrained
        --record``
-     - the same checkout, moved to f1d10c3
-     - equiv, slack, size, placement, routing, power, sdc, exceptions and constrained pass; the figures were committed as de8cf73
+     - the same checkout, moved to f1d10c3 and then to f7ec0dd, which fixes
+       a bracket in the new scan-output check
+     - equiv, slack, size, placement, routing, power, sdc, exceptions and
+       constrained pass; the top's figures were committed as de8cf73
      - 5 min for the top from its clock tree, 22 min for the checks
    * - ``make signoff SIGNOFF_ARGS=--release``
      - the same checkout, moved to de8cf73
@@ -66,7 +68,7 @@ The times are wall clock on 15 cores.
        counterexample
      - 54 s
    * - ``.ci/run`` with an empty HOME, in a clean checkout of its own
-     - 7a923c4, which changes only documents and the record after de8cf73
+     - 7a923c4, which changes only documents after de8cf73
      - passed
      - 13 min 18 s
 
@@ -146,15 +148,16 @@ registers.
    * - lead of the top's registers, SS / FF
      - 54 / 21 ps (flow's extraction), 64 to 80 / 26 to 31 ps in flat timing
      - 22.6 / 15.2 ps (sign-off's extraction)
-   * - tile setup SS, hold FF
-     - +5.4, +4.7 ps
-     - +5.9, +4.7 ps
-   * - top setup SS, hold FF
-     - +60.4, +4.7 ps
+   * - tile, setup SS / FF, hold SS / FF (func)
+     - +5.4 / +117.6, +13.7 / +4.7 ps
+     - +5.9 / +117.5, +15.2 / +4.7 ps
+   * - top, setup SS / FF, hold SS / FF (func)
+     - +60.4 / +231.0, +13.2 / +4.7 ps
      - R_TOP_SLACK
-   * - flat timing, setup SS, hold FF
-     - +62.7, +4.3 ps
-     - R_FLAT
+   * - flat timing, setup SS / FF, hold SS / FF
+     - +62.7 / +235.0, +14.5 / +4.3 ps (flow's extraction of the top)
+     - R_FLAT_OWN (flow's extraction); +24.5 / +234.8, +15.1 / +3.0 ps
+       (both levels' sign-off extractions)
    * - static drop of the top, VDD / VSS
      - 1.53% / 1.87%
      - R_IR
