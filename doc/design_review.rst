@@ -245,7 +245,7 @@ changed before work began. No requirement was eased.
        less the measured spread, and check the ``hresetn`` cell again.
      - sign-off clocks check, and flat timing of both levels
      - closed: no register group is moved in the release (A3 was the only
-       trial that did). In release 1.1 the port registers lie within PORT_SKEW ps of the mean arrival (limit 50 ps), and flat timing across both levels meets setup by 19.7 ps and hold by 4.3 ps.
+       trial that did). In release 1.1 the port registers lie within 19.4 ps of the mean arrival (limit 50 ps), and flat timing across both levels meets setup by 19.7 ps and hold by 4.3 ps.
    * - R16
      - Sign-off cannot time a database after global route, and the
        global-route estimate is the error that made trials 3 and 4 of

@@ -331,7 +331,7 @@ violation count. A record follows for each run that decided something.
    * - release 1.1
      - de8cf73
      - sw_tile
-     - R_TILE_STAGE
+     - whole sign-off under the release bars, SIGNOFF PASS
      - +5.9
      - 0
      - +4.7
@@ -342,7 +342,7 @@ violation count. A record follows for each run that decided something.
    * - release 1.1
      - de8cf73
      - sw_cluster
-     - R_TOP_STAGE
+     - whole sign-off under the release bars, SIGNOFF PASS; own checks and flat timing pass
      - +24.4
      - 0
      - +3.0

@@ -47,8 +47,9 @@ The times are wall clock on 15 cores.
      - 5 min for the top from its clock tree, 22 min for the checks
    * - ``make signoff SIGNOFF_ARGS=--release``
      - the same checkout, moved to de8cf73
-     - R_VERDICTS
-     - R_TIME
+     - ``SIGNOFF PASS sw_tile``; ``SIGNOFF PASS sw_cluster``; every own check
+       passed
+     - 2 h 3 min 50 s, the top's DRC deck ending 5,858 s into its sign-off
    * - ``make handoff``
      - de8cf73
      - every view built and read back; ``LIBERTY CHECK PASS: 216 arcs at 3
@@ -89,7 +90,24 @@ Verdict lines
 
 ::
 
-R_VERDICT_LINES
+   SIGNOFF PASS sw_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1418 s
+   PASS  record       19 of 19 items passed, 0 s
+
+   SIGNOFF PASS sw_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  equiv        6 of 6 items passed, 510 s
+   PASS  clocks       10 of 10 items passed, 1184 s
+   PASS  lvs          7 of 7 items passed, 1520 s
+   PASS  drc          3 of 3 items passed, 5858 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+
+   PASS  slvt share         all levels: 14200 of 271301 cells, 5.2%
+   SCAN SHIFT PASS: sw_tile, 16 of 16 chains pass
+   SCAN SHIFT PASS: sw_cluster, 140 of 140 chains pass
+   XCHECK PASS
+   FLAT TIMING PASS: 4 sessions, 0 problems
 
 Against release 1.0
 -------------------
@@ -129,7 +147,7 @@ registers.
      - 0.012 mW
    * - cluster power at TT
      - 188.5 mW
-     - R_CLUSTER_POWER
+     - 188.29 mW, of which 8 x 21.63 mW in the tiles
    * - tile leakage at TT (sign-off power) / at SS (default activity)
      - 2.103 / 2.286 mW
      - 2.090 / 2.222 mW
@@ -138,10 +156,10 @@ registers.
      - 26,585 / 1,785 / 1,743
    * - insertion delay of the top, SS / TT / FF (sign-off clocks check)
      - 535.3 / 400.1 / 320.7 ps
-     - R_LATENCY
+     - 567.0 / 415.3 / 328.2 ps
    * - skew of the top's registers, port registers from the mean
      - 29.5 ps, 15.5 ps
-     - R_SKEW
+     - 29.7 ps, 19.4 ps
    * - worst hold-path skew inside one adapter, SS / FF
      - 12.3 to 61.7 / 8.1 to 33.5 ps (flow's extraction)
      - 8.5 to 50.3 / 3.9 to 31.2 ps (sign-off's extraction)
@@ -153,14 +171,14 @@ registers.
      - +5.9 / +117.5, +15.2 / +4.7 ps
    * - top, setup SS / FF, hold SS / FF (func)
      - +60.4 / +231.0, +13.2 / +4.7 ps
-     - R_TOP_SLACK
+     - +24.4 / +235.0, +35.8 / +3.0 ps
    * - flat timing, setup SS / FF, hold SS / FF
      - +62.7 / +235.0, +14.5 / +4.3 ps (flow's extraction of the top)
-     - R_FLAT_OWN (flow's extraction); +24.5 / +234.8, +15.1 / +3.0 ps
+     - +15.8 / +234.3, +14.5 / +4.3 ps (flow's extraction); +24.5 / +234.8, +15.1 / +3.0 ps
        (both levels' sign-off extractions)
    * - static drop of the top, VDD / VSS
      - 1.53% / 1.87%
-     - R_IR
+     - 1.53% / 1.87%
 
 The local skew inside the adapters is that of the single register tree and
 changed little. The hold cells between adapter registers fell from 985 to 10
@@ -179,4 +197,10 @@ Not run or not met
   sits in the 16 macros, which a flavour swap cannot reach.
 - The lead cannot be set apart at SS and FF with buffers, and one setting is
   chosen from both directions' hold needs.
-- R_NOT_RUN
+- The DRC deck read a draw of 533 of the top's 2,664 windows of 10 um and
+  51 of the tile's 255, so the rest was not checked by it.
+- The tile picture in the specification is still that of release 1.0,
+  whose tile differs from 1.1's only in the thresholds of 3,741 cells.
+- The release run's checkout was a clean checkout of 76288f1, moved to
+  f1d10c3, f7ec0dd and de8cf73. The tile's build came from 76288f1, whose
+  tile inputs equal de8cf73's, and the top was built again at f7ec0dd.

@@ -19,10 +19,11 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Release 1.1: both levels are signed off under the release bars, which allow
-no open item. `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
-commit 76288f1 gave SIGNOFF PASS for `sw_tile` and `sw_cluster`, every own
-check passed, and `make handoff`, `make check-negative` and `make model`
-passed on the same commit. How the run was made, and its figures against
+no open item. `make signoff SIGNOFF_ARGS=--release` at commit de8cf73 gave
+SIGNOFF PASS for `sw_tile` and `sw_cluster`, every own check passed, and
+`make handoff`, `make check-negative` and `make model` passed on the same
+commit. The run's checkout started clean at 76288f1 and was moved forward
+twice after its first run, which found an equivalence fault in the top. How the run was made, and its figures against
 release 1.0, are in [runs/release-1.1.rst](runs/release-1.1.rst). The figures
 below come from that run unless a row names another. Release 1.0 was signed
 off at commit 28c404c with its record renewed up to a9e4c7f, and its record
@@ -65,7 +66,7 @@ Open, with nothing in `signoff/pending`:
 - A plane_start reset mutant in a write generator cannot be shown by any
   legal input, because the fabric reset empties the write buffer and a write
   never issues in the first cycle after it. Sign-off has not drawn it.
-- The top's DRC deck runs on a draw of R_DRC_WINDOWS of the die's windows of
+- The top's DRC deck runs on a draw of 533 of 2,664 of the die's windows of
   10 um, so the rest of the top was not checked by it.
 - The own flat timing check reads the flow's own extraction of the top, which
   gave the trunk 10% to 16% less capacitance than sign-off's. The same script
@@ -74,22 +75,22 @@ Open, with nothing in `signoff/pending`:
 
 ## Targets and results
 
-Figures from the release run at commit 76288f1 unless the run column names
+Figures from the release run at commit de8cf73 unless the run column names
 another.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | R_TABLE_CLOCK | sign-off of each level, `make flat-timing` |
-| scan shift, own mode | 10 ns | R_TABLE_SHIFT | sign-off of each level |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +5.9 ps at SS, hold +4.7 ps at FF; top: setup +24.4 ps at SS, hold +3.0 ps at FF; flat: setup +15.8 ps at SS, hold +4.3 ps at FF on the flow's extraction of the top, +24.5 and +3.0 ps on both levels' sign-off extractions | sign-off of each level, `make flat-timing` |
+| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; top: +0.95 ns at SS | sign-off of each level |
 | scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 555; all 140 flush | `make scan`, `scripts/check_floorplan.py` |
 | south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster |
 | AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster |
-| port registers against the mean clock arrival | 50 ps | R_TABLE_PORT | sign-off clocks check |
-| SLVT share | at most 35% of cells | R_TABLE_SLVT | `scripts/check_targets.py` |
+| port registers against the mean clock arrival | 50 ps | tile 7.2 ps, top 19.4 ps at SS | sign-off clocks check |
+| SLVT share | at most 35% of cells | tile 5.8%, top 0.8%, all levels 5.2% | `scripts/check_targets.py` |
 | tile utilization | 46% at the start | 45.9% at the floorplan, 48.2% routed | `scripts/check_targets.py` |
 | channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` |
 | routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check |
-| static IR drop | 0.5% tile, 2.5% top (3% per rail) | R_TABLE_IR | sign-off ir check |
+| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.223% worst rail; top: VDD 1.53%, VSS 1.87% at the bump feed points | sign-off ir check |
 | outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check |
 | cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,518 | sign-off size check, synthesis |
 | hold cells in the top | fewer than 1,000 | 889: 248 from the repair and 640 delay cells on the data inputs, with one on `hresetn` (4,432 at release 1.0) | `make cluster-clock-report` |
@@ -98,7 +99,7 @@ another.
 | slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
 | read cycle at SS | positive slack | 525.5 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py` |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| power, workload | none stated | R_TABLE_POWER | sign-off power check |
+| power, workload | none stated | tile 21.63 mW (6.83 mW in the macros, 2.09 mW of leakage); cluster 188.29 mW, of which 15.27 mW in the top's own cells | sign-off power check |
 
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
