@@ -41,8 +41,9 @@ stage that routes only what it changed and times its own routing; threshold
 recovery in the routed tile ([runs/tile-leakage.rst](runs/tile-leakage.rst));
 the whole sign-off of both levels; the project's own checks of the floorplan,
 targets, scan chains, four-state run and flat timing across both levels;
-design review findings R1 to R18 and the review of the clock structure as
-built, C1 and C2 (doc/design_review.rst); the hand-off views built and read
+design review findings R1 to R16 and R18, with R17 closed but for the lead
+per corner, and C1 and C2 of the review of the clock structure as built
+(doc/design_review.rst); the hand-off views built and read
 back by `make handoff`, with every arc of the timing model under one
 convention and compared with the routed top at three corners. RTL freeze is
 declared at commit 0a6afa2, and the two RTL changes since, both for a failing
