@@ -41,13 +41,16 @@ signoff-cluster: cluster
 
 # The top is synthesized against the tile's timing views, so each step is a
 # make of its own, which reads the views that the step before it wrote. The
-# tile's sign-off runs beside the top's layout, and the flat timing reads the
-# top's sign-off.
+# tile's sign-off runs beside the top's layout. The flat timing of a sign-off
+# reads both levels' sign-off netlists and extractions; run alone, it reads the
+# flow's.
+SIGNOFF_FLAT_TIMING := --tile-signoff $(SIGNOFF_OUT)/sw_tile --cluster-signoff $(SIGNOFF_OUT)/sw_cluster
+
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(MAKE) --no-print-directory -j 2 signoff-tile cluster
 	$(MAKE) --no-print-directory signoff-cluster
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks FLAT_TIMING_OPTIONS="$(SIGNOFF_FLAT_TIMING)"
 
 # the project's own checks of what sign-off does not measure
 check-floorplan: tile-place cluster-place

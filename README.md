@@ -155,7 +155,7 @@ The project needs these tools on the path:
 | `make model` | the Murphi models of the link protocol and the hop pipeline |
 | `make all` | both levels from RTL to GDS, the tile first |
 | `make signoff` | both levels from a clean checkout, sign-off of each, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
-| `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the top's sign-off) |
+| `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the flow's netlists and extractions, and within `make signoff` those of both levels' sign-off) |
 | `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the routed top at each corner |
 | `make cluster-cell-report`, `cluster-power-report`, `tile-cell-report`, `tile-power-report` | placed cells by kind, and workload power at TT split into clock, hold cells and the rest, on a routed build |
 | `make check-negative` | each own check on a damaged input, which it must fail |
