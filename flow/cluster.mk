@@ -156,7 +156,7 @@ CLUSTER_ACTIVITY ?= $(REPORT_BUILD)/signoff/sw_cluster/activity/activity.tcl
 
 # clock arrival, hold-path skew by unit and hold cells by the ends they join
 $(CLUSTER_REPORT_DIR)/clock_report_%.rpt: $(CLUSTER_REPORT_RESULTS)/6_final.odb $(CLUSTER_REPORT_RESULTS)/6_final.spef \
-    flow/sw_cluster/clock_report.tcl flow/sw_cluster/hold_ends.tcl
+    flow/sw_cluster/clock_report.tcl flow/sw_cluster/hold_ends.tcl flow/sw_tile/views.tcl
 	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_CLOCK_SPEF) CLUSTER_SDC=$(CLUSTER_SDC) \
 	  TILE_VIEWS=$(CLUSTER_REPORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call cluster_script,flow/sw_cluster/clock_report.tcl,$@.log) && mv $@.log $@

@@ -71,6 +71,30 @@ foreach key [lsort -dictionary [dict keys $arrivals]] {
   puts [format "%-24s %s" $key [summary [dict get $arrivals $key]]]
 }
 
+# The clock's slew at each tile pin, against the one slew per corner at which
+# the tile's views measure the tile's insertion delay (review finding C3).
+set views_script [file join [file dirname [info script]] .. sw_tile views.tcl]
+set handle [open $views_script]
+set views_text [read $handle]
+close $handle
+if {![regexp {set trunk_slew \[dict get \{([^\}]*)\} \$corner\]} $views_text -> views_slews]
+    || ![dict exists $views_slews $corner]} {
+  error "clock report: no trunk slew for $corner in $views_script"
+}
+set views_slew [dict get $views_slews $corner]
+puts ""
+puts "clock slew at the tile pins at $corner, ps (late rise; the tile's views assume $views_slew ps)"
+set slews {}
+foreach pin [get_pins u_tile*/clk] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew]} {
+    error "clock report: no slew at [get_full_name $pin]"
+  }
+  lappend slews $slew
+  puts [format "%-24s %6.1f  %+6.1f" [get_full_name $pin] $slew [expr {$slew - $views_slew}]]
+}
+puts [format "%-24s %s" "tile pins" [summary $slews]]
+
 # worst skew on the hold paths between two registers of one unit
 proc owner_of {pin} {
   regsub {/[^/]+$} $pin {}
