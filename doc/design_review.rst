@@ -338,4 +338,8 @@ sessions of its own.
      - Measure the insertion delay at the slews that the built trunk gives,
        and write the slew beside each figure.
      - the clock report, with the slew at each tile pin
-     - open: the fixed slews stand in release 1.1
+     - open: the fixed slews stand in release 1.1. The clock report (from
+       9d438be) now gives the slew at each tile pin against the views'
+       setting. On the release build of 41ac351 with sign-off's extraction
+       the pins see 55.2 to 65.6 ps at SS (53 assumed), 43.5 to 52.5 ps at
+       TT (42) and 38.4 to 46.8 ps at FF (37).

@@ -350,3 +350,25 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.1, cluster-clock-tree
+   * - release 1.1, from a clean checkout
+     - 41ac351
+     - sw_tile
+     - whole sign-off under the release bars, SIGNOFF PASS; DEF equal to the run at de8cf73
+     - +5.9
+     - 0
+     - +4.7
+     - 3
+     - 0
+     - 23,412 die
+     - release-1.1
+   * - release 1.1, from a clean checkout
+     - 41ac351
+     - sw_cluster
+     - whole sign-off under the release bars, SIGNOFF PASS; own checks pass, flat timing on both levels' sign-off extractions; DEF equal to the run at de8cf73
+     - +24.4
+     - 0
+     - +3.0
+     - 18 tracks, 2 edges short
+     - 0
+     - 257,954 die
+     - release-1.1

@@ -6,8 +6,11 @@ part of the leakage of the tile's low-threshold cells, makes the top's last
 repair stage time its own routing, and corrects the hand-off of release 1.0.
 The function does not change, and ``tb/`` is the locked testbench of release
 1.0. Both levels were signed off under the release bars (``signoff run
---release``), which allow no open item, by one ``make signoff`` at commit
-de8cf73.
+--release``), which allow no open item, by one ``make signoff`` in a clean
+checkout of commit 41ac351, which built both levels from nothing. An earlier
+run at de8cf73, in a checkout moved forward from 76288f1, gave the same
+verdicts; the layouts of the two runs are the same files byte for byte (DEF
+of both levels compared), so every figure below holds for both.
 
 Commands
 --------
@@ -50,6 +53,31 @@ The times are wall clock on 15 cores.
      - ``SIGNOFF PASS sw_tile``; ``SIGNOFF PASS sw_cluster``; every own check
        passed
      - 2 h 3 min 50 s, the top's DRC deck ending 5,858 s into its sign-off
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - a clean checkout of 41ac351, with an empty build folder; 41ac351
+       changes, against de8cf73, only documents, the CI script, and the own
+       flat timing of ``make signoff``, which now reads both levels'
+       sign-off netlists and extractions
+     - ``SIGNOFF PASS sw_tile``; ``SIGNOFF PASS sw_cluster``; every own check
+       passed; the DEF of both levels equal to the run at de8cf73
+     - 2 h 3 min 57 s, the top's DRC deck ending 5,739 s into its sign-off
+   * - ``make handoff``
+     - 41ac351, the same checkout
+     - every view built and read back; ``LIBERTY CHECK PASS: 216 arcs at 3
+       corners, the largest difference 1.1 ps (tolerance 2.0 ps), 0 arcs
+       waived``
+     - 1 min 36 s
+   * - ``make check-negative``
+     - 41ac351, the same checkout
+     - every case as expected: floorplan 16 of 16, targets 6 of 6, scan
+       shift 3, four-state 2, flat timing 2, unit size, Liberty check 5 of 5
+       (after ``make check-floorplan``, 5 s)
+     - 3 min 23 s
+   * - ``make model``
+     - 41ac351, the same checkout
+     - every model passed, and the rate model at depth 3 gave its expected
+       counterexample
+     - 39 s
    * - ``make handoff``
      - de8cf73
      - every view built and read back; ``LIBERTY CHECK PASS: 216 arcs at 3
@@ -72,6 +100,18 @@ The times are wall clock on 15 cores.
      - 7a923c4, which changes only documents after de8cf73
      - passed
      - 13 min 18 s
+   * - ``.ci/run`` after landing
+     - ebf1f21, which changes only documents after 7a923c4
+     - failed after 174 s: the top's coverage and mutant checks stopped
+       where the simulator's build compiles its precompiled header; the
+       machine's disk had 366 MB free, against about 690 MB that a CI run
+       writes
+     - 174 s
+   * - ``.ci/run`` with an empty HOME, in a clean checkout of its own, with
+       100 GB free
+     - ebf1f21
+     - passed; at most 4.6 GB of memory in use and 686 MB written
+     - 12 min 14 s
 
 The first release commit, 2c12aa9, was left before its sign-off reached the
 top, because its hand-off check still waived ``ingress1_scalar_valid``, which
@@ -88,17 +128,20 @@ clocks and flat timing) could not see.
 Verdict lines
 -------------
 
+From the clean run at 41ac351:
+
 ::
 
    SIGNOFF PASS sw_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   PASS  drc          3 of 3 items passed, 1418 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  drc          3 of 3 items passed, 1282 s
    PASS  record       19 of 19 items passed, 0 s
 
    SIGNOFF PASS sw_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   PASS  equiv        6 of 6 items passed, 510 s
-   PASS  clocks       10 of 10 items passed, 1184 s
-   PASS  lvs          7 of 7 items passed, 1520 s
-   PASS  drc          3 of 3 items passed, 5858 s
+   PASS  equiv        6 of 6 items passed, 213 s
+   PASS  clocks       10 of 10 items passed, 1324 s
+   PASS  lvs          7 of 7 items passed, 1434 s
+   PASS  drc          3 of 3 items passed, 5739 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
@@ -108,6 +151,20 @@ Verdict lines
    SCAN SHIFT PASS: sw_cluster, 140 of 140 chains pass
    XCHECK PASS
    FLAT TIMING PASS: 4 sessions, 0 problems
+
+The flat timing of that run read both levels' sign-off netlists and
+extractions:
+
+::
+
+   mode corner   setup WNS  setup TNS   hold WNS   hold TNS  verdict
+   func slow          24.5        0.0       15.1        0.0  ok
+   func fast         234.8        0.0        3.0        0.0  ok
+   shift slow        947.5        0.0       15.1        0.0  ok
+   shift fast        973.3        0.0        3.0        0.0  ok
+
+The run at de8cf73 gave the same verdicts, with the top's DRC deck at
+5,858 s, and its own flat timing read the flow's extraction of the top.
 
 Against release 1.0
 -------------------
@@ -174,8 +231,9 @@ registers.
      - +24.4 / +235.0, +35.8 / +3.0 ps
    * - flat timing, setup SS / FF, hold SS / FF
      - +62.7 / +235.0, +14.5 / +4.3 ps (flow's extraction of the top)
-     - +15.8 / +234.3, +14.5 / +4.3 ps (flow's extraction); +24.5 / +234.8, +15.1 / +3.0 ps
-       (both levels' sign-off extractions)
+     - +24.5 / +234.8, +15.1 / +3.0 ps (both levels' sign-off extractions,
+       the own check of the run at 41ac351); +15.8 / +234.3, +14.5 / +4.3 ps
+       on the flow's extraction of the top (the run at de8cf73)
    * - static drop of the top, VDD / VSS
      - 1.53% / 1.87%
      - 1.53% / 1.87%
@@ -199,8 +257,8 @@ Not run or not met
   chosen from both directions' hold needs.
 - The DRC deck read a draw of 533 of the top's 2,664 windows of 10 um and
   51 of the tile's 255, so the rest was not checked by it.
-- The tile picture in the specification is still that of release 1.0,
-  whose tile differs from 1.1's only in the thresholds of 3,741 cells.
-- The release run's checkout was a clean checkout of 76288f1, moved to
-  f1d10c3, f7ec0dd and de8cf73. The tile's build came from 76288f1, whose
-  tile inputs equal de8cf73's, and the top was built again at f7ec0dd.
+- The tile's insertion delay in its views is measured at one slew per
+  corner, 53, 42 and 37 ps, where the built trunk gives the tile pins 55.2
+  to 65.6, 43.5 to 52.5 and 38.4 to 46.8 ps (the clock report of 9d438be on
+  the build of 41ac351, sign-off's extraction). Sign-off is not affected,
+  because the timing model is tabled by slew.

@@ -19,13 +19,14 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Release 1.1: both levels are signed off under the release bars, which allow
-no open item. `make signoff SIGNOFF_ARGS=--release` at commit de8cf73 gave
-SIGNOFF PASS for `sw_tile` and `sw_cluster`, every own check passed, and
+no open item. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+commit 41ac351, building both levels from nothing, gave SIGNOFF PASS for
+`sw_tile` and `sw_cluster` in 2 h 4 min, every own check passed, and
 `make handoff`, `make check-negative` and `make model` passed on the same
-commit. The run's checkout started clean at 76288f1 and was moved forward
-twice after its first run, which found an equivalence fault in the top. How the run was made, and its figures against
-release 1.0, are in [runs/release-1.1.rst](runs/release-1.1.rst). The figures
-below come from that run unless a row names another. Release 1.0 was signed
+commit. An earlier release run at de8cf73 made the same layouts, byte for
+byte. How the runs were made, and the figures against release 1.0, are in
+[runs/release-1.1.rst](runs/release-1.1.rst). The figures below come from
+the run at 41ac351 unless a row names another. Release 1.0 was signed
 off at commit 28c404c with its record renewed up to a9e4c7f, and its record
 stays in [runs/release-1.0.rst](runs/release-1.0.rst).
 
@@ -61,7 +62,10 @@ Open, with nothing in `signoff/pending`:
   next.
 - The lead of the top's registers over the tiles' cannot be set apart at SS
   and FF with buffers, and the tile's insertion delay is measured at one
-  fixed trunk slew per corner (review finding C3).
+  fixed trunk slew per corner (review finding C3): 53 ps at SS and 37 ps at
+  FF, where the built trunk gives the tile pins 55.2 to 65.6 ps and 38.4 to
+  46.8 ps (`make cluster-clock-report` from 9d438be on the release build,
+  sign-off's extraction).
 - The tile's setup margin at SS is 5.9 ps (a mesh input into its buffer), and
   the ring input paths sit close to it (runs/tile-ring-path.rst).
 - A plane_start reset mutant in a write generator cannot be shown by any
@@ -69,19 +73,15 @@ Open, with nothing in `signoff/pending`:
   never issues in the first cycle after it. Sign-off has not drawn it.
 - The top's DRC deck runs on a draw of 533 of 2,664 of the die's windows of
   10 um, so the rest of the top was not checked by it.
-- The own flat timing check reads the flow's own extraction of the top, which
-  gave the trunk 10% to 16% less capacitance than sign-off's. The same script
-  on both levels' sign-off netlists and extractions met setup by 24.5 ps and
-  hold by 3.0 ps (release record).
 
 ## Targets and results
 
-Figures from the release run at commit de8cf73 unless the run column names
+Figures from the release run at commit 41ac351 unless the run column names
 another.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +5.9 ps at SS, hold +4.7 ps at FF; top: setup +24.4 ps at SS, hold +3.0 ps at FF; flat: setup +15.8 ps at SS, hold +4.3 ps at FF on the flow's extraction of the top, +24.5 and +3.0 ps on both levels' sign-off extractions | sign-off of each level, `make flat-timing` |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +5.9 ps at SS, hold +4.7 ps at FF; top: setup +24.4 ps at SS, hold +3.0 ps at FF; flat: setup +24.5 ps at SS, hold +3.0 ps at FF on both levels' sign-off netlists and extractions | sign-off of each level, the flat timing of `make signoff` |
 | scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; top: +0.95 ns at SS | sign-off of each level |
 | scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 555; all 140 flush | `make scan`, `scripts/check_floorplan.py` |
 | south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster |
