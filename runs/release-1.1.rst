@@ -112,6 +112,10 @@ The times are wall clock on 15 cores.
      - ebf1f21
      - passed; at most 4.6 GB of memory in use and 686 MB written
      - 12 min 14 s
+   * - ``.ci/run`` with an empty HOME, in a clean checkout of its own
+     - fd2bb4b, which changes only documents after 9d438be
+     - passed
+     - 11 min 21 s
 
 The first release commit, 2c12aa9, was left before its sign-off reached the
 top, because its hand-off check still waived ``ingress1_scalar_valid``, which
