@@ -35,7 +35,8 @@ branch coverage and every mutant caught at both levels; the Murphi models of
 the link protocol and the hop pipeline; both levels placed, routed and
 streamed to GDS on the designed floorplan, within the outline goals; the top's
 clock structure, a trunk to the tile pins and a register tree balanced against
-the tile's insertion delay, measured with the slew that the trunk gives; the
+the tile's insertion delay, measured at one slew per corner near the
+trunk's; the
 top's hold cells cut from 4,432 to 889 by fixing each class at its cause
 ([runs/cluster-clock-tree.rst](runs/cluster-clock-tree.rst)); a routed repair
 stage that routes only what it changed and times its own routing; threshold
@@ -64,8 +65,8 @@ Open, with nothing in `signoff/pending`:
   and FF with buffers, and the tile's insertion delay is measured at one
   fixed trunk slew per corner (review finding C3): 53 ps at SS and 37 ps at
   FF, where the built trunk gives the tile pins 55.2 to 65.6 ps and 38.4 to
-  46.8 ps (`make cluster-clock-report` from 9d438be on the release build,
-  sign-off's extraction).
+  46.8 ps (the clock report of 9d438be, run on the release build of 41ac351
+  with sign-off's extraction).
 - The tile's setup margin at SS is 5.9 ps (a mesh input into its buffer), and
   the ring input paths sit close to it (runs/tile-ring-path.rst).
 - A plane_start reset mutant in a write generator cannot be shown by any
