@@ -92,6 +92,14 @@ if {$mode eq "layout"} {
   set_false_path -setup -to $scan_outputs
 }
 
+# The slave's response registers keep a setup reserve through the layout. A
+# later metal change in front of them can use only spare cells, and can
+# neither resize nor buffer the decode that feeds them.
+if {$mode eq "layout" && [info exists ::env(CLUSTER_RESPONSE_RESERVE)]} {
+  set response_clocks [get_pins -quiet {u_ahb.hresp*/CLK u_ahb.hreadyout*/CLK u_ahb.issue*/CLK}]
+  set_clock_uncertainty -setup [expr {30 + $::env(CLUSTER_RESPONSE_RESERVE)}] $response_clocks
+}
+
 # fabric reset
 # rst_n is asynchronous and reaches only the first flop of the two-flop
 # synchronizer. Its wire is bounded to one fabric period, which keeps the

@@ -44,7 +44,7 @@ $(CLUSTER_BUILD)/synth/sw_cluster.v: $(CLUSTER_STAMPS)/synth
 	$(call cluster_synthesis,$(@D),$(CLUSTER_BUILD)/synth.log,$(CLUSTER_SYNTH_TILE_LIB))
 
 $(CLUSTER_STAMPS)/synth_db: $(CLUSTER_BUILD)/synth/sw_cluster.v CLUSTER_FORCE
-	@$(STAMP) $@ $< $(CLUSTER_SDC) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
+	@$(STAMP) $@ $< $(CLUSTER_SDC) $(CLUSTER_CONFIG) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
 
 $(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_STAMPS)/synth_db
 	mkdir -p $(@D)
@@ -65,7 +65,7 @@ cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 
 # placement
 $(CLUSTER_STAMPS)/place: $(CLUSTER_STAMPS)/floorplan CLUSTER_FORCE
-	@$(STAMP) $@ $< $(CLUSTER_CONFIG) flow/sw_cluster/scan.tcl flow/sw_cluster/place_repair.tcl
+	@$(STAMP) $@ $< $(CLUSTER_CONFIG) flow/sw_cluster/scan.tcl flow/sw_cluster/global_place.tcl flow/sw_cluster/place_repair.tcl flow/common/spares.tcl
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_STAMPS)/place | $(CLUSTER_RESULTS)/2_floorplan.odb
 	$(call cluster_flow,clean_place do-place)

@@ -33,7 +33,7 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 # placement, chain stitching and setup repair
 $(TILE_STAMPS)/place: $(TILE_STAMPS)/floorplan FORCE
-	@$(STAMP) $@ $< $(TILE_CONFIG) $(addprefix flow/sw_tile/,scan.tcl place_repair.tcl)
+	@$(STAMP) $@ $< $(TILE_CONFIG) $(addprefix flow/sw_tile/,scan.tcl global_place.tcl place_repair.tcl) flow/common/spares.tcl
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place | $(TILE_RESULTS)/2_floorplan.odb
 	$(call layout_flow,$(TILE_CONFIG),$(TILE_BUILD),clean_place do-place)

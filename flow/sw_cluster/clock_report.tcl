@@ -32,10 +32,14 @@ proc summary {values} {
   format "%5d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f" [llength $values] $mean $low $high [expr {$high - $low}]
 }
 
-# clock arrival, midway between early and late, at every register and tile pin
+# clock arrival, midway between early and late, at every register and tile
+# pin; spare flops keep their clock pin tied until a change uses one
 set arrivals {}
 set top_all {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late]} {
@@ -103,7 +107,7 @@ proc owner_of {pin} {
 set groups {}
 foreach cell [all_registers -edge_triggered -cells] {
   set name [get_full_name $cell]
-  if {[string match u_tile* $name]} {
+  if {[string match u_tile* $name] || [string match spare_* $name]} {
     continue
   }
   set unit [unit_of $name]

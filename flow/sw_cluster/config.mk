@@ -62,11 +62,35 @@ export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
 
 # scan: the top's own chains are 128 to 139
 export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/global_place.tcl
 export CLUSTER_FIRST_CHAIN = 128
 export CLUSTER_SCAN_CHAINS = 12
 export CLUSTER_SCAN_LENGTH = 600
 export CLUSTER_SCAN_SKIP = u_reset.u_sync.*
+
+# spare cells
+# About 1.5% of the placed cells in groups on a grid that follows the logic.
+# The slave gets more: groups rich in NAND2 and NOR2 at its response
+# registers, where the decode is the top's tightest path, and groups rich in
+# AO22 along its read data registers.
+export SPARE_TCL = $(CLUSTER_ROOT)/flow/common/spares.tcl
+export SPARE_PREFIX = spare_
+export SPARE_GROUP = SDFHx1 2 NAND2x1 1 NOR2x1 1 INVx1 2 AO22x1 1 OA22x2 1 BUFx2 1 TIEHIx1 1
+export SPARE_FLAVOUR = R
+export SPARE_GROUPS = 41
+export SPARE_BIN = 40
+export SPARE_NEAR_FLAVOUR = L
+export SPARE_NEAR_SETS = response data
+export SPARE_response_REGISTERS = u_ahb.hresp* u_ahb.hreadyout* u_ahb.issue*
+export SPARE_response_GROUPS = 4
+export SPARE_response_GROUP = SDFHx1 1 NAND2x1 2 NOR2x1 2 INVx1 2 AO22x1 1 OA22x2 1 BUFx2 1 TIEHIx1 1
+export SPARE_data_REGISTERS = u_ahb.hrdata*
+export SPARE_data_GROUPS = 11
+export SPARE_data_GROUP = NAND2x1 1 NOR2x1 1 INVx1 1 AO22x1 3 OA22x2 1 BUFx2 1 TIEHIx1 1
+# The response registers keep a setup reserve through the layout (the SDC's
+# layout mode), set by a trial of the identification register as a change on
+# the placed base: without it the change missed setup at SS by 10 ps there.
+export CLUSTER_RESPONSE_RESERVE = 40
 
 # placement
 export PLACE_DENSITY = 0.40

@@ -231,9 +231,11 @@ proc spread {values} {
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $low $high [expr {$high - $low}]
 }
 
+# spare flops keep their clock pin tied until a change uses one
 set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![string match u_tile* [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {![string match u_tile* $name] && ![string match $::env(SPARE_PREFIX)* $name]} {
     lappend registers $pin
   }
 }

@@ -55,6 +55,9 @@ if {![llength $scan_flops]} {
     incr swapped
   }
   utl::info FLW 930 "$swapped flops swapped for scan flops"
+
+  # constraints on the old flops' pins went with them
+  source $::env(CLUSTER_SDC)
   return
 }
 

@@ -38,11 +38,21 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export TILE_SCAN_CHAINS = 16
 export TILE_SCAN_LENGTH = 600
 
+# spare cells
+# About 1.5% of the placed cells in groups on a grid that follows the logic,
+# which lies in the cross of channels between the four banks.
+export SPARE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SPARE_PREFIX = spare_
+export SPARE_GROUP = SDFHx1 2 NAND2x1 1 NOR2x1 1 INVx1 2 AO22x1 1 OA22x2 1 BUFx2 1 TIEHIx1 1
+export SPARE_FLAVOUR = R
+export SPARE_GROUPS = 41
+export SPARE_BIN = 20
+
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
