@@ -28,6 +28,7 @@ RAM_LEF = "fakeram7_128x64.lef"
 RAM_MASTER = "fakeram7_128x64"
 FEEDTHROUGH = re.compile(r"^(BUF|HB\d|INV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
 PLAIN_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 
 
@@ -789,6 +790,17 @@ def trace_chains(layout, level, first_chain, count):
     return netlist, inputs, outputs, chains, problems
 
 
+def clock_tied(layout, library, netlist, name):
+    net = netlist.net_of.get((name, "CLK"))
+    if net is None:
+        return True
+    for instance, pin in layout.nets.get(net, []):
+        entry = layout.components.get(instance)
+        if entry and library.get(entry["master"], {}).get("class") in TIE_CLASSES:
+            return True
+    return False
+
+
 def chain_results(layout, library, config, level):
     if level == "sw_tile":
         first, count = 0, int(config["TILE_SCAN_CHAINS"])
@@ -806,6 +818,13 @@ def chain_results(layout, library, config, level):
             problems.append(f"chain {chain} holds {length} flops, over {CHAIN_LIMIT}")
     on_chain = {flop for flops in chains.values() for flop in flops}
     scan_flops = [name for name, entry in layout.components.items() if SCAN_FLOP.match(entry["master"])]
+
+    # Spare flops with a tied clock are left out, because a metal change
+    # clocks and stitches one only when it uses it. A clocked spare counts.
+    prefix = config.get("SPARE_PREFIX", "")
+    spares = {name for name in scan_flops
+              if prefix and name.startswith(prefix) and clock_tied(layout, library, netlist, name)}
+    scan_flops = [name for name in scan_flops if name not in spares]
     loose = [name for name in scan_flops if name not in on_chain]
     if loose and not problems:
         problems.append(f"{len(loose)} scan flops on no chain, e.g. {loose[0]}")
@@ -840,7 +859,7 @@ def chain_results(layout, library, config, level):
 
     figures = {"count": count, "traced": len(chains), "shortest": min(lengths.values()) if lengths else 0,
                "longest": max(lengths.values()) if lengths else 0, "on_chain": len(on_chain),
-               "scan_flops": len(scan_flops), "plain": len(plain)}
+               "scan_flops": len(scan_flops), "spares": len(spares), "plain": len(plain)}
     if level == "sw_cluster":
         figures["tile_chains"] = tile_chains
         figures["tile_chain_count"] = first
@@ -851,7 +870,8 @@ def check_chains(layout, library, config, level):
     problems, figures = chain_results(layout, library, config, level)
     text = (f"{figures['traced']} of {figures['count']} chains traced, {figures['shortest']} to "
             f"{figures['longest']} flops (limit {CHAIN_LIMIT}), {figures['on_chain']} of "
-            f"{figures['scan_flops']} scan flops, {figures['plain']} plain flops")
+            f"{figures['scan_flops']} scan flops, {figures['spares']} spare flops left out, "
+            f"{figures['plain']} plain flops")
     if level == "sw_cluster":
         text += f", {figures['tile_chains']} of {figures['tile_chain_count']} tile chains each into its own tile"
     if problems:
@@ -869,9 +889,10 @@ def check_aspect(layout):
 
 CONFIG_NAMES = {
     "sw_tile": ["MAX_ROUTING_LAYER", "TILE_UTILIZATION", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
-                "SYNTH_NETLIST_FILES", "TILE_SCAN_CHAINS", "TILE_SCAN_LENGTH"],
+                "SYNTH_NETLIST_FILES", "TILE_SCAN_CHAINS", "TILE_SCAN_LENGTH", "SPARE_PREFIX"],
     "sw_cluster": ["MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "CLUSTER_CHANNEL",
-                   "CLUSTER_FIRST_CHAIN", "CLUSTER_SCAN_CHAINS", "CLUSTER_SCAN_LENGTH", "CLUSTER_SCAN_SKIP", "TILE_LEF"],
+                   "CLUSTER_FIRST_CHAIN", "CLUSTER_SCAN_CHAINS", "CLUSTER_SCAN_LENGTH", "CLUSTER_SCAN_SKIP", "TILE_LEF",
+                   "SPARE_PREFIX"],
 }
 
 

@@ -398,7 +398,31 @@ def trace(graph, output_bit, cells, macros, segments):
     return {"broken": "does not end", "flops": flops, "parity": parity, "pieces": pieces}
 
 
-def trace_level(level, netlists, cells, macros):
+def tie_cell(cell):
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    return (bool(outputs) and not cell["ff"] and len(outputs) == len(cell["pins"])
+            and all(cell["functions"].get(pin, "").strip() in ("0", "1") for pin in outputs))
+
+
+def clock_tied(graph, name, cells):
+    cell, pins = graph.instance_pins[name]
+    clock = cells[cell]["ff"][2].strip("! ")
+    if not pins.get(clock):
+        return True
+    net = graph.find(pins[clock][0])
+    if net.startswith("1'b"):
+        return True
+    driver = graph.driver.get(net)
+    return driver is not None and driver[0] in cells and tie_cell(cells[driver[0]])
+
+
+def spare_flops(graph, flops, prefix, cells):
+    # A spare flop keeps its clock tied and stays off the chains until a metal
+    # change clocks and stitches it, so only a clocked one is counted.
+    return [name for name in flops if prefix and name.startswith(prefix) and clock_tied(graph, name, cells)]
+
+
+def trace_level(level, netlists, cells, macros, spare_prefix):
     modules = {}
     for path in netlists:
         modules.update(parse_netlist(path))
@@ -420,13 +444,18 @@ def trace_level(level, netlists, cells, macros):
     chains = [trace(graph, f"scan_out[{index}]", cells, macros, segments) for index in range(LEVELS[level]["chains"])]
     scan_cells = {name for name, cell in cells.items() if cell_role(cell)[0] and cell_role(cell)[0][0] == "flop"}
     scan_flops = [name for cell, name, pins in module.instances if cell in scan_cells]
+    spares = spare_flops(graph, scan_flops, spare_prefix, cells)
     other_flops = [name for cell, name, pins in module.instances
                    if cell in cells and cells[cell]["ff"] and cell not in scan_cells]
     if level == "sw_cluster":
         tile_scan = [name for cell, name, pins in modules["sw_tile"].instances if cell in scan_cells]
+        tile_spares = spare_flops(tile_graph, tile_scan, spare_prefix, cells)
         instances = [name for cell, name, pins in module.instances if cell == "sw_tile"]
         scan_flops += [f"{instance}.{flop}" for instance in instances for flop in tile_scan]
-    return chains, scan_flops, other_flops
+        spares += [f"{instance}.{flop}" for instance in instances for flop in tile_spares]
+    left_out = set(spares)
+    scan_flops = [name for name in scan_flops if name not in left_out]
+    return chains, scan_flops, spares, other_flops
 
 
 def expected_owner(level, index):
@@ -567,7 +596,7 @@ def prepare(arguments):
     for name, path in modelled.items():
         if name in used:
             macros[name] = sv_ports(path)
-    chains, scan_flops, other_flops = trace_level(level, netlists, cells, macros)
+    chains, scan_flops, spares, other_flops = trace_level(level, netlists, cells, macros, arguments.spare_prefix)
     problems, unchained = judge_structure(level, chains, scan_flops)
 
     count = LEVELS[level]["chains"]
@@ -596,13 +625,16 @@ def prepare(arguments):
                    for chain in chains],
         "problems": {str(index): notes for index, notes in problems.items()},
         "scan_flops": len(scan_flops),
+        "spare_flops": len(spares),
+        "spares": spares,
         "unchained": unchained[:50],
         "unchained_count": len(unchained),
         "other_flops": other_flops,
     }
     with open(os.path.join(work, "trace.json"), "w") as handle:
         json.dump(trace_record, handle, indent=1)
-    print(f"{level}: {len(used)} cell types, {len(scan_flops)} scan flops, {count} chains, {cycles} shift cycles")
+    print(f"{level}: {len(used)} cell types, {len(scan_flops)} scan flops, {len(spares)} spare flops left out, "
+          f"{count} chains, {cycles} shift cycles")
 
 
 def check(arguments):
@@ -658,7 +690,7 @@ def check(arguments):
     heading = f"{'chain':>5}  {'owner':<18} {'length':>6}  {'polarity':<8}  verdict"
     lengths = [entry["flops"] for entry in record["chains"]]
     summary = [f"{count} chains, {sum(lengths)} flops in chains, longest {max(lengths)}, shortest {min(lengths)}, "
-               f"{record['scan_flops']} scan flops in the netlist"]
+               f"{record['scan_flops']} scan flops in the netlist, {record['spare_flops']} spare flops left out"]
     failed_chains = failures
     if record["unchained_count"]:
         failures += 1
@@ -697,6 +729,7 @@ def main():
         os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lib", "NLDM"))
     setup.add_argument("--model", action="append", default=[])
     setup.add_argument("--bench", default="tb/scan/scan_shift_tb.sv")
+    setup.add_argument("--spare-prefix", default="spare_")
     verdict = commands.add_parser("check")
     verdict.add_argument("--work", required=True)
     arguments = parser.parse_args()

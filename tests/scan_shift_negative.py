@@ -6,8 +6,10 @@ import re
 import subprocess
 import sys
 
+SPARE_PREFIX = "spare_"
 TILE_NETLIST = "build/sw_tile/results/asap7/sw_tile/base/6_final.v"
 CLUSTER_NETLIST = "build/sw_cluster/results/asap7/sw_cluster/base/6_final.v"
+TOP_FIRST_CHAIN = 128
 
 
 def run_scan(target, work, tile_netlist, cluster_netlist=None):
@@ -57,6 +59,30 @@ def bus_bit(text, instance, pin, width, bit):
     return [part.strip() for part in match.group(1).split(",")][width - 1 - bit]
 
 
+def pin_net(text, instance, pin):
+    start, end = instance_span(text, instance)
+    return re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end]).group(1)
+
+
+def add_spare(text, module):
+    # one group of a tie cell and a flop with every input on it, as the flow
+    # places them, for a netlist from before the spare cells
+    head = re.search(r"^module " + module + r"\b", text, re.M)
+    end = text.index("endmodule", head.end())
+    name = f"{SPARE_PREFIX}check_sdfh_0"
+    group = (f" wire {SPARE_PREFIX}check_tie;\n"
+             f" TIELOx1_ASAP7_75t_R {SPARE_PREFIX}check_tielo (.L({SPARE_PREFIX}check_tie));\n"
+             f" SDFHx1_ASAP7_75t_R {name} (.CLK({SPARE_PREFIX}check_tie),\n"
+             f"    .QN(),\n    .D({SPARE_PREFIX}check_tie),\n    .SE({SPARE_PREFIX}check_tie),\n"
+             f"    .SI({SPARE_PREFIX}check_tie));\n")
+    return text[:end] + group + text[end:], name
+
+
+def spare_figure(report):
+    match = re.search(r"(\d+) spare flops left out", report)
+    return int(match.group(1)) if match else None
+
+
 def chain_rows(report):
     rows = {}
     for line in report.splitlines():
@@ -66,7 +92,7 @@ def chain_rows(report):
     return rows
 
 
-def expect(name, status, report, failing, words):
+def expect(name, status, report, failing, words, lines=()):
     rows = chain_rows(report)
     problems = []
     if status == 0:
@@ -79,14 +105,53 @@ def expect(name, status, report, failing, words):
     for index, word in words:
         if word not in rows.get(index, ("", ""))[1]:
             problems.append(f"chain {index} does not report '{word}'")
+    for line in lines:
+        if line not in report:
+            problems.append(f"no line reports '{line}'")
     verdict = "passed" if not problems else "failed"
     print(f"{name}: {verdict}")
     for index in failing:
         if index in rows:
             print(f"  chain {index}: {rows[index][1]}")
+    for line in report.splitlines():
+        if line.startswith("FAIL:"):
+            print(f"  {line}")
     for problem in problems:
         print(f"  {problem}")
     return not problems
+
+
+def clocked_spare(level, work, record, text, module, clocked_flop, scan):
+    results = []
+    spares = [name for name in record["spares"] if name.startswith(SPARE_PREFIX)]
+    before = record["spare_flops"]
+    if spares:
+        spare = spares[0]
+    else:
+        # without spare cells in the netlist, a tied one is added first and must pass
+        text, spare = add_spare(text, module)
+        path = os.path.join(work, f"{level}_spare_tied.v")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"{level}_spare_tied: {spare} added with its clock on a tie cell")
+        status, output, report = scan(path, os.path.join(work, f"{level}_spare_tied"))
+        good = status == 0 and spare_figure(report) == before + 1
+        print(f"{level}_spare_tied: {'passed' if good else 'failed'}, {spare_figure(report)} spare flops left out")
+        if not good:
+            print(output)
+        results.append(good)
+        before += 1
+
+    clock = pin_net(text, clocked_flop, "CLK")
+    text, old = set_pin(text, spare, "CLK", clock)
+    path = os.path.join(work, f"{level}_spare_clocked.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"{level}_spare_clocked: {spare}.CLK moved from {old} to {clock} (the clock of {clocked_flop})")
+    status, output, report = scan(path, os.path.join(work, f"{level}_spare_clocked"))
+    results.append(expect(f"{level}_spare_clocked", status, report, [], [],
+                          [f"{before - 1} spare flops left out", f"1 scan flops are on no chain, such as {spare}"]))
+    return results
 
 
 def main():
@@ -100,13 +165,15 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     # reference run, which must pass
-    status, output, report = run_scan("scan-tile", os.path.join(work, "reference"), arguments.tile_netlist)
+    status, output, reference = run_scan("scan-tile", os.path.join(work, "reference"), arguments.tile_netlist)
     if status != 0:
         print(output)
         print("reference: the unmodified tile fails, so the negative cases mean nothing")
         return 1
+    print(f"reference: passed, {spare_figure(reference)} spare flops left out")
     with open(os.path.join(work, "reference", "sw_tile", "trace.json")) as handle:
-        chains = json.load(handle)["chains"]
+        record = json.load(handle)
+    chains = record["chains"]
     with open(arguments.tile_netlist) as handle:
         tile_text = handle.read()
     results = []
@@ -135,6 +202,10 @@ def main():
     results.append(expect("tile_swap", status, report, [5, 9],
                           [(5, "carries scan_in[9]"), (9, "carries scan_in[5]")]))
 
+    # a spare flop clocked from the leaf net of a chained flop, left off every chain
+    results += clocked_spare("tile", work, record, tile_text, "sw_tile", chains[0]["members"][0],
+                             lambda path, folder: run_scan("scan-tile", folder, path))
+
     # chain 2 of tile 1 fed from chain 2 of tile 0 instead of its own pin
     if not arguments.skip_cluster:
         with open(arguments.cluster_netlist) as handle:
@@ -149,6 +220,22 @@ def main():
                                           arguments.tile_netlist, path)
         results.append(expect("cluster_cross", status, report, [18],
                               [(18, "crosses a tile boundary"), (18, "over 600")]))
+
+        # the unmodified cluster, which must pass, then a top spare flop clocked
+        status, output, reference = run_scan("scan-cluster", os.path.join(work, "reference"),
+                                             arguments.tile_netlist, arguments.cluster_netlist)
+        print(f"cluster reference: {'passed' if status == 0 else 'failed'}, "
+              f"{spare_figure(reference)} spare flops left out")
+        if status != 0:
+            print(output)
+            results.append(False)
+        else:
+            with open(os.path.join(work, "reference", "sw_cluster", "trace.json")) as handle:
+                record = json.load(handle)
+            first_top = record["chains"][TOP_FIRST_CHAIN]["members"][0]
+            results += clocked_spare("cluster", work, record, cluster_text, "sw_cluster", first_top,
+                                     lambda path, folder: run_scan("scan-cluster", folder,
+                                                                   arguments.tile_netlist, path))
 
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1
