@@ -72,7 +72,10 @@ export CLUSTER_SCAN_SKIP = u_reset.u_sync.*
 # About 1.5% of the placed cells in groups on a grid that follows the logic.
 # The slave gets more: groups rich in NAND2 and NOR2 at its response
 # registers, where the decode is the top's tightest path, and groups rich in
-# AO22 along its read data registers.
+# AO22 along its read data registers. The response groups also hold delay
+# cells: a change there decodes AHB inputs in two or three gates, which missed
+# hold at FF by up to 27 ps in a trial on the routed base, and the decode that
+# it joins has no setup to spare for padding at the register.
 export SPARE_TCL = $(CLUSTER_ROOT)/flow/common/spares.tcl
 export SPARE_PREFIX = spare_
 export SPARE_GROUP = SDFHx1 2 NAND2x1 1 NOR2x1 1 INVx1 2 AO22x1 1 OA22x2 1 BUFx2 1 TIEHIx1 1
@@ -83,7 +86,7 @@ export SPARE_NEAR_FLAVOUR = L
 export SPARE_NEAR_SETS = response data
 export SPARE_response_REGISTERS = u_ahb.hresp* u_ahb.hreadyout* u_ahb.issue*
 export SPARE_response_GROUPS = 4
-export SPARE_response_GROUP = SDFHx1 1 NAND2x1 2 NOR2x1 2 INVx1 2 AO22x1 1 OA22x2 1 BUFx2 1 TIEHIx1 1
+export SPARE_response_GROUP = SDFHx1 1 NAND2x1 2 NOR2x1 2 INVx1 2 AO22x1 1 OA22x2 1 BUFx2 1 HB4xp67 2 TIEHIx1 1
 export SPARE_data_REGISTERS = u_ahb.hrdata*
 export SPARE_data_GROUPS = 11
 export SPARE_data_GROUP = NAND2x1 1 NOR2x1 1 INVx1 1 AO22x1 3 OA22x2 1 BUFx2 1 TIEHIx1 1
