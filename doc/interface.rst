@@ -740,11 +740,14 @@ of these holds:
 
 * ``hsize`` is not 2 (32 bits),
 * ``haddr[1:0]`` is not 0,
-* the register index is unmapped (0x05 to 0x07, 0x0D to 0x0F, 0x24 to 0x3F),
-* it writes the status register (index 0x23).
+* the register index is unmapped (0x05 to 0x07, 0x0D to 0x0F, 0x24 to 0x3E),
+* it writes the status register (index 0x23) or the identification register
+  (index 0x3F).
 
-Every other transfer is mapped. The slave has one request in flight, and
-``hreadyout``, ``hresp`` and ``hrdata`` come from registers.
+Every other transfer is mapped. A read of the identification register is
+answered by the slave itself, and every other mapped transfer goes through the
+ring. The slave has one request in flight, and ``hreadyout``, ``hresp`` and
+``hrdata`` come from registers.
 
 .. list-table::
    :header-rows: 1
@@ -756,28 +759,36 @@ Every other transfer is mapped. The slave has one request in flight, and
    * - mapped, OKAY
      - A to A+9
      - 0, 0 (10 wait states)
-     - 
-   * - 
+     -
+   * -
      - A+10
      - 1, 0 (``hrdata`` valid for a read)
      - A+11
+   * - identification read
+     - A
+     - 0, 0 (one wait state)
+     -
+   * -
+     - A+1
+     - 1, 0 (``hrdata`` holds the identification word)
+     - A+2
    * - mapped, start dropped by the tile
      - A to A+9
      - 0, 0
-     - 
-   * - 
+     -
+   * -
      - A+10
      - 0, 1
-     - 
-   * - 
+     -
+   * -
      - A+11
      - 1, 1
      - A+12
    * - decoded ERROR
      - A
      - 0, 1
-     - 
-   * - 
+     -
+   * -
      - A+1
      - 1, 1
      - A+2
@@ -786,26 +797,46 @@ Every other transfer is mapped. The slave has one request in flight, and
      - 1, 0 (zero wait states)
      - A+1
 
-For a mapped transfer the ring head loads the request at A+1, with ``hwdata``
-as driven in cycle A (the first data-phase cycle). Tile t handles it at A+2+t
-and the tail register captures it at A+10. A mapped access therefore has
-exactly 10 wait states. ``hrdata`` is defined only in the last cycle of an OKAY
-read. No new transfer is accepted while one is in progress, because
-``hreadyout``, and so ``hready``, is low. A transfer whose address phase is
-held in a wait state is accepted at the edge at which the previous transfer
-completes.
+For a mapped transfer other than an identification read the ring head loads
+the request at A+1, with ``hwdata`` as driven in cycle A (the first data-phase
+cycle). Tile t handles it at A+2+t and the tail register captures it at A+10.
+A mapped access through the ring therefore has exactly 10 wait states.
+``hrdata`` is defined only in the last cycle of an OKAY read. No new transfer
+is accepted while one is in progress, because ``hreadyout``, and so
+``hready``, is low. A transfer whose address phase is held in a wait state is
+accepted at the edge at which the previous transfer completes.
+
+An identification read is accepted like any other transfer. The slave issues
+no ring word for it, so ``ring_out_valid`` stays low and no tile sees the read.
+At A+1 the slave loads ``hrdata`` with the identification word and raises
+``hreadyout``, which gives exactly one wait state.
 
 A burst of any type is a sequence of single transfers, each with its own wait
-states, so the beats of a burst of mapped transfers complete 11 cycles apart. A
-BUSY beat gets a zero-wait OKAY. After an ERROR the master may cancel the rest
-of the burst in the second ERROR cycle, as AHB-Lite allows.
+states, so the beats of a burst of mapped transfers complete 11 cycles apart
+and those of a burst of identification reads 2 cycles apart. A BUSY beat gets
+a zero-wait OKAY. After an ERROR the master may cancel the rest of the burst
+in the second ERROR cycle, as AHB-Lite allows.
 
 The slave is reset synchronously by ``hresetn``. While ``hresetn`` is sampled
 low the slave holds ``hreadyout`` at 1 and ``hresp`` at 0, abandons a transfer
-in progress and ignores the bus. No wait states are added after ``hresetn``
-rises. A transfer accepted at the first edge R at which ``hresetn`` is sampled
-high gets exactly 10 wait states, because the ring head loads at R+1 and
-tile t, whose ring stage leaves reset at R+1, handles the request at R+2+t.
+in progress (a pending identification read included) and ignores the bus. No
+wait states are added after ``hresetn`` rises. A transfer accepted at the
+first edge R at which ``hresetn`` is sampled high gets exactly 10 wait states,
+because the ring head loads at R+1 and tile t, whose ring stage leaves reset
+at R+1, handles the request at R+2+t.
+An identification read accepted at R gets exactly one wait state.
+
+When ``hresetn`` is low for a single edge, a word left in the ring from before
+the reset can reach the tail in cycle R, ahead of the tiles' own reset at R+1.
+A transfer through the ring accepted at R ignores it, because the slave is
+still issuing its request in that cycle. An identification read accepted at R
+has no such cycle, so the slave gives the pending identification read
+priority over any ring word that reaches the tail in the same cycle. The read
+completes at R+2 with OKAY and the identification word, and the ring word is
+discarded. Without this priority the error bit of a left-over word would end
+the read with ERROR. The next state of ``hreadyout`` and ``hresp`` is decided
+in this order: reset, a transfer accepted at the edge, a pending
+identification read, a word at the ring tail.
 
 
 Register map
@@ -813,7 +844,9 @@ Register map
 
 Each tile has 64 register indices. The AHB byte address of a register is
 0x100 x tile + 4 x index. Every register is 32 bits. Bits not listed read as 0
-and are ignored on a write. A read of any mapped index returns OKAY.
+and are ignored on a write. A read of any mapped index returns OKAY. Index
+0x3F holds the identification register, which belongs to the slave and reads
+the same in every tile window.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +901,11 @@ and are ignored on a write. A read of any mapped index returns OKAY.
      - [1:0] fill count, [7:4] pending starts, [8] write done, [9] read
        done, [14:12] ``tile_id``, [23:16] read pass count [7:0],
        [31:24] write pass count [7:0]
+   * - 0x3F
+     - 0x0FC
+     - identification, answered by the slave
+     - ro
+     - [7:0] metal revision, [15:8] release, [31:16] design code
 
 A write of 0 to bits 0 and 1 of the command register does nothing and returns
 OKAY.
@@ -885,8 +923,31 @@ ring edge (A+3+t). The two bits of one write act independently: a write of 3
 that is accepted leaves one pending start, and a start dropped in fabric reset
 or a refused clear gives ERROR for the whole write while the other bit still
 acts.
-A read returns the register's value in the cycle before the tile's ring edge
-(A+2+t). A write takes effect at that edge.
+A read of a tile register returns the register's value in the cycle before
+the tile's ring edge (A+2+t). A write takes effect at that edge.
+
+.. list-table:: Identification word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:16]
+     - design code
+     - 0x5357
+   * - [15:8]
+     - release
+     - 0x12
+   * - [7:0]
+     - metal revision
+     - 0x00, raised by one with every later metal-only change
+
+The whole word reads 0x53571200 in release 1.2. It is a constant and no reset
+changes it. Each bit of the metal revision is driven from a tie cell in the
+layout (TIEHI for 1, TIELO for 0). A later change made in metal alone moves
+the bits that change onto the other kind of tie cell and so raises the
+revision by one, without new base layers. The design code and the release
+stay fixed.
 
 .. list-table:: Values after reset
    :header-rows: 1
@@ -961,7 +1022,8 @@ at which it is sampled low and high.
      - Tiles and adapters are cleared. Routes, programs, control and budgets
        are 0.
    * - R
-     - The slave runs. An AHB transfer can be accepted, with 10 wait states.
+     - The slave runs. An AHB transfer can be accepted, with 10 wait states
+       (one for an identification read).
    * - R+1
      - Ingress ready is high from cycle R+1.
    * - R+2
@@ -1052,9 +1114,9 @@ Where requests meet
      - Returns the values in the cycle before the tile's ring edge.
    * - AHB error causes
      - Decoded ERROR for a wrong size, a misaligned address, an unmapped
-       index or a write to status. Ring ERROR for a start dropped in fabric
-       reset and for a clear refused while a run bit is 1. Nothing else
-       returns ERROR.
+       index or a write to status or identification. Ring ERROR for a start
+       dropped in fabric reset and for a clear refused while a run bit is 1.
+       Nothing else returns ERROR.
    * - new AHB transfer while one is in progress
      - Not accepted until the edge at which the previous transfer completes.
    * - AHB bursts and BUSY beats
@@ -1069,7 +1131,13 @@ Where requests meet
    * - ``hresetn`` alone in mid-traffic
      - As under Resets. Configuration and datapath cleared.
    * - first AHB transfer after ``hresetn``
-     - Accepted at R at the earliest, with exactly 10 wait states.
+     - Accepted at R at the earliest, with exactly 10 wait states, or exactly
+       one for an identification read.
+   * - identification read and a ring word reaching the tail in its wait
+       state
+     - The read completes with OKAY and the identification word, and the ring
+       word is discarded. Only a word left over from an ``hresetn`` low for a
+       single edge can arrive there, in cycle R.
    * - first ingress transfer after ``rst_n`` or ``hresetn``
      - At S+4 or R+2, delivered to tile k's south input two edges later.
    * - first start command after ``rst_n``
