@@ -150,3 +150,6 @@ foreach set [split [string trim [expr {[info exists ::env(SPARE_NEAR_SETS)] ? $:
   }
   near_groups $set $::env(SPARE_${set}_REGISTERS) $::env(SPARE_${set}_GROUPS) $::env(SPARE_${set}_GROUP) $::env(SPARE_NEAR_FLAVOUR)
 }
+
+# supply pins of the new cells, by the grid's own rules
+global_connect
