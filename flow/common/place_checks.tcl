@@ -21,8 +21,53 @@ set mode $::env(SIGNOFF_MODE)
 read_sdc $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -multiple_clock -loops -generated_clocks]} {
   puts "check_setup failed in mode $mode"
+  incr failures
+}
+
+# A spare flop keeps its clock pin on its group's tie cell until a metal
+# change uses it, so only such pins may have no clock.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+proc tied_clock {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set report [sta::redirect_string_end]
+set unclocked 0
+set tied_spares 0
+foreach line [split $report "\n"] {
+  set pin [string trim $line]
+  if {![regexp {^(.+)/([A-Za-z0-9_]+)$} $pin -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst ne "NULL" && [string match ${spare_prefix}* $inst_name] && [tied_clock [$inst findITerm $pin_name]]} {
+    incr tied_spares
+    continue
+  }
+  puts "no clock at $pin"
+  incr unclocked
+}
+if {![regexp {There (?:are|is) (\d+) unclocked} $report -> listed]} {
+  set listed 0
+}
+if {$listed != $unclocked + $tied_spares} {
+  puts "check_setup lists $listed pins without a clock, and $unclocked + $tied_spares were read"
+  incr failures
+}
+puts "$unclocked register clock pins without a clock in mode $mode, $tied_spares tied spare flops"
+if {$unclocked > 0} {
   incr failures
 }
 
