@@ -5,7 +5,37 @@ include tools/tools.mk
 include tools/cluster.mk
 include tools/sim.mk
 include flow/tile.mk
+
+# reports on the released top
+CLUSTER_REPORT_DB = $(REPORT_BUILD)/sw_cluster_eco/eco.odb
+CLUSTER_REPORT_SPEF = $(REPORT_BUILD)/sw_cluster_eco/eco.spef
+
 include flow/cluster.mk
+include flow/base.mk
+
+# The released top is the routed top of the base commit with the metal-only
+# change that this checkout's RTL needs. The top's own layout flow stays as
+# make cluster, which builds a new base.
+ECO_BASE := $(BASE_RESULTS)/6_final.odb
+ECO_NEW_NETLIST := $(CLUSTER_BUILD)/synth/sw_cluster.v
+ECO_BUILD := build/sw_cluster_eco
+CLUSTER_RELEASE_ODB := $(ECO_BUILD)/eco.odb
+CLUSTER_RELEASE_DEF := $(ECO_BUILD)/eco.def
+CLUSTER_RELEASE_GDS := $(ECO_BUILD)/eco.gds
+CLUSTER_RELEASE_SPEF := $(ECO_BUILD)/eco.spef
+CLUSTER_RELEASE_NETLIST := $(ECO_BUILD)/eco_full.v
+CLUSTER_RELEASE_PLACE_DEF := $(BASE_PLACE_DEF)
+
+include flow/eco_patch.mk
+include flow/eco.mk
+
+SCAN_CLUSTER_NETLIST := $(CLUSTER_RELEASE_NETLIST)
+FLAT_TIMING_OPTIONS ?= --cluster-netlist $(CLUSTER_RELEASE_NETLIST) --cluster-spef $(CLUSTER_RELEASE_SPEF)
+HANDOFF_FLOW ?= tile cluster-release
+HANDOFF_CLUSTER_DB := $(CLUSTER_RELEASE_ODB)
+HANDOFF_CLUSTER_GDS := $(CLUSTER_RELEASE_GDS)
+HANDOFF_CLUSTER_SPEF := $(CLUSTER_RELEASE_SPEF)
+
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/flat_timing.mk
@@ -24,9 +54,33 @@ build:
 
 .PHONY: ci-function-tile ci-function-cluster
 .PHONY: layout-picture tile-picture
+.PHONY: cluster-release
 .PHONY: all model views signoff signoff-tile signoff-cluster own-checks check-floorplan check-targets check-negative ci ci-function ci-flow ci-early ci-floorplan
 
-all: tile-views cluster
+all: cluster-release
+
+# release top
+# The tile and the base clone are built first and side by side, since the
+# top's synthesis reads the tile's views. The tile must then equal the base's.
+# With the base's own RTL there is nothing to patch, and the patch step would
+# fail only after both builds, so the run stops at once.
+RELEASE_JOBS ?= 2
+
+cluster-release:
+	@if git diff --quiet $(CLUSTER_BASE_COMMIT) -- $(CLUSTER_RTL) 2> /dev/null; then \
+		echo "release: the RTL equals that of the base commit $(CLUSTER_BASE_COMMIT), so there is no metal-only change to make"; \
+		echo "release: make cluster-base builds the base alone"; \
+		exit 1; \
+	fi
+	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) tile cluster-base
+	$(MAKE) --no-print-directory base-tile-check
+	$(MAKE) --no-print-directory cluster-eco $(CLUSTER_RELEASE_NETLIST)
+
+# The change's own netlist leaves out the scan outputs, which the scan and
+# flat timing checks need.
+$(CLUSTER_RELEASE_NETLIST): $(CLUSTER_RELEASE_ODB) flow/common/write_netlist.tcl
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ LAYOUT_SCAN_OUTPUTS=keep \
+		$(call cluster_script,flow/common/write_netlist.tcl,$(ECO_BUILD)/eco_full_netlist.log)
 
 model:
 	$(MAKE) -C model/murphi
@@ -36,30 +90,31 @@ signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/sw_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_tile
 
 # the top's sign-off reads the tile's
-signoff-cluster: cluster
+signoff-cluster: cluster-release
 	$(SIGNOFF) run signoff/sw_cluster.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/sw_cluster
 
 # The top is synthesized against the tile's timing views, so each step is a
 # make of its own, which reads the views that the step before it wrote. The
-# tile's sign-off runs beside the top's layout. The flat timing of a sign-off
-# reads both levels' sign-off netlists and extractions; run alone, it reads the
-# flow's.
+# tile's sign-off runs beside the base and the change of the top. The flat
+# timing of a sign-off reads both levels' sign-off netlists and extractions;
+# run alone, it reads the tile flow's and the change's.
 SIGNOFF_FLAT_TIMING := --tile-signoff $(SIGNOFF_OUT)/sw_tile --cluster-signoff $(SIGNOFF_OUT)/sw_cluster
 
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
-	$(MAKE) --no-print-directory -j 2 signoff-tile cluster
+	$(MAKE) --no-print-directory -j 2 signoff-tile cluster-release
 	$(MAKE) --no-print-directory signoff-cluster
 	$(MAKE) --no-print-directory own-checks FLAT_TIMING_OPTIONS="$(SIGNOFF_FLAT_TIMING)"
 
 # the project's own checks of what sign-off does not measure
-check-floorplan: tile-place cluster-place
+# The change moves no cell, so the top's placement is the base's.
+check-floorplan: tile-place $(CLUSTER_RELEASE_PLACE_DEF)
 	python3 scripts/check_floorplan.py --level sw_tile --def build/sw_tile/place.def --config flow/sw_tile/config.mk
-	python3 scripts/check_floorplan.py --level sw_cluster --def build/sw_cluster/place.def --config flow/sw_cluster/config.mk
+	python3 scripts/check_floorplan.py --level sw_cluster --def $(CLUSTER_RELEASE_PLACE_DEF) --config flow/sw_cluster/config.mk
 
-check-targets: tile-final cluster-final
+check-targets: cluster-release
 	mkdir -p build/checks
-	python3 scripts/check_targets.py --tile-def build/sw_tile/final.def --cluster-def build/sw_cluster/final.def --summary build/checks/targets.rst
+	python3 scripts/check_targets.py --tile-def build/sw_tile/final.def --cluster-def $(CLUSTER_RELEASE_DEF) --summary build/checks/targets.rst
 
 check-negative:
 	python3 tests/check_floorplan_negative.py
@@ -69,12 +124,13 @@ check-negative:
 	python3 tests/flat_timing_negative.py
 	python3 tests/unit_size_negative.py
 	python3 tests/liberty_check_negative.py
+	python3 tests/eco_patch_negative.py
 
 own-checks: check-floorplan check-targets scan xcheck flat-timing
 
 # the README's picture of the routed cluster, 0.6 um a pixel
-layout-picture: cluster-final
-	LAYOUT_DEF=build/sw_cluster/final.def LAYOUT_PICTURE=doc/layout.png TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+layout-picture: cluster-release
+	LAYOUT_DEF=$(CLUSTER_RELEASE_DEF) LAYOUT_PICTURE=doc/layout.png TILE_LEF=$(TILE_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 		PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -exit flow/sw_cluster/picture.tcl > build/layout_picture.log 2>&1
 
 # the specification's picture of the routed tile, 800 pixels wide

@@ -148,14 +148,16 @@ REPORT_BUILD ?= build
 CLUSTER_REPORT_DIR ?= $(REPORT_BUILD)/sw_cluster
 CLUSTER_REPORT_RESULTS = $(REPORT_BUILD)/sw_cluster/results/asap7/sw_cluster/base
 CLUSTER_REPORT_VIEWS ?= $(REPORT_BUILD)/sw_tile/views
-CLUSTER_POWER_SPEF ?= $(CLUSTER_REPORT_RESULTS)/6_final.spef
-CLUSTER_CLOCK_SPEF ?= $(CLUSTER_REPORT_RESULTS)/6_final.spef
+CLUSTER_REPORT_DB ?= $(CLUSTER_REPORT_RESULTS)/6_final.odb
+CLUSTER_REPORT_SPEF ?= $(CLUSTER_REPORT_RESULTS)/6_final.spef
+CLUSTER_POWER_SPEF ?= $(CLUSTER_REPORT_SPEF)
+CLUSTER_CLOCK_SPEF ?= $(CLUSTER_REPORT_SPEF)
 CLUSTER_ACTIVITY ?= $(REPORT_BUILD)/signoff/sw_cluster/activity/activity.tcl
 
 .PHONY: cluster-cell-report cluster-power-report
 
 # clock arrival, hold-path skew by unit and hold cells by the ends they join
-$(CLUSTER_REPORT_DIR)/clock_report_%.rpt: $(CLUSTER_REPORT_RESULTS)/6_final.odb $(CLUSTER_REPORT_RESULTS)/6_final.spef \
+$(CLUSTER_REPORT_DIR)/clock_report_%.rpt: $(CLUSTER_REPORT_DB) $(CLUSTER_CLOCK_SPEF) \
     flow/sw_cluster/clock_report.tcl flow/sw_cluster/hold_ends.tcl flow/sw_tile/views.tcl
 	REPORT_CORNER=$* LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_CLOCK_SPEF) CLUSTER_SDC=$(CLUSTER_SDC) \
 	  TILE_VIEWS=$(CLUSTER_REPORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -164,13 +166,13 @@ $(CLUSTER_REPORT_DIR)/clock_report_%.rpt: $(CLUSTER_REPORT_RESULTS)/6_final.odb 
 cluster-clock-report: $(foreach corner,slow typical fast,$(CLUSTER_REPORT_DIR)/clock_report_$(corner).rpt)
 
 # placed cells by kind against the synthesized netlist
-cluster-cell-report: $(REPORT_BUILD)/sw_cluster/synth/sw_cluster.v $(CLUSTER_REPORT_RESULTS)/6_final.odb
-	SYNTH_NETLIST=$< LAYOUT_DB=$(CLUSTER_REPORT_RESULTS)/6_final.odb \
+cluster-cell-report: $(REPORT_BUILD)/sw_cluster/synth/sw_cluster.v $(CLUSTER_REPORT_DB)
+	SYNTH_NETLIST=$< LAYOUT_DB=$(CLUSTER_REPORT_DB) \
 	  $(call cluster_script,flow/sw_cluster/cell_report.tcl,$(CLUSTER_REPORT_DIR)/cell_report.rpt.log)
 	mv $(CLUSTER_REPORT_DIR)/cell_report.rpt.log $(CLUSTER_REPORT_DIR)/cell_report.rpt
 
 # workload power of the top's own cells at TT, with the sign-off's activity
-cluster-power-report: $(CLUSTER_REPORT_RESULTS)/6_final.odb $(CLUSTER_POWER_SPEF) $(CLUSTER_ACTIVITY)
+cluster-power-report: $(CLUSTER_REPORT_DB) $(CLUSTER_POWER_SPEF) $(CLUSTER_ACTIVITY)
 	POWER_ACTIVITY=$(CLUSTER_ACTIVITY) LAYOUT_DB=$< LAYOUT_SPEF=$(CLUSTER_POWER_SPEF) \
 	  CLUSTER_SDC=$(CLUSTER_SDC) TILE_VIEWS=$(CLUSTER_REPORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call cluster_script,flow/sw_cluster/power_report.tcl,$(CLUSTER_REPORT_DIR)/power_report.rpt.log)

@@ -8,6 +8,9 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_TILE_RESULTS := build/sw_tile/results/asap7/sw_tile/base
 HANDOFF_CLUSTER_RESULTS := build/sw_cluster/results/asap7/sw_cluster/base
+HANDOFF_CLUSTER_DB ?= $(HANDOFF_CLUSTER_RESULTS)/6_final.odb
+HANDOFF_CLUSTER_GDS ?= $(HANDOFF_CLUSTER_RESULTS)/6_final.gds
+HANDOFF_CLUSTER_SPEF ?= $(HANDOFF_CLUSTER_RESULTS)/6_final.spef
 HANDOFF_TILE_VIEWS := build/sw_tile/views
 
 HANDOFF_TILE_MODELS := sw_tile.lef $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).lib)
@@ -43,16 +46,16 @@ handoff-views: $(HANDOFF_FLOW)
 			{ echo "handoff: tile view $$view is missing or older than the routed tile"; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-		VIEW_CORNER=$$corner LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) \
+		VIEW_CORNER=$$corner LAYOUT_DB=$(HANDOFF_CLUSTER_DB) VIEW_DIR=$(HANDOFF_DIR) \
 		TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_SDC=constraints/sw_cluster.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call handoff_script,flow/sw_cluster/views.tcl,$(HANDOFF_LOGS)/views_$$corner.log) || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-		VIEW_MODE=$$mode LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) \
+		VIEW_MODE=$$mode LAYOUT_DB=$(HANDOFF_CLUSTER_DB) VIEW_DIR=$(HANDOFF_DIR) \
 		TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_SDC=constraints/sw_cluster.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call handoff_script,flow/sw_cluster/views.tcl,$(HANDOFF_LOGS)/sdc_$$mode.log) || exit 1; \
 	done
-	cp $(HANDOFF_CLUSTER_RESULTS)/6_final.gds $(HANDOFF_DIR)/sw_cluster.gds
+	cp $(HANDOFF_CLUSTER_GDS) $(HANDOFF_DIR)/sw_cluster.gds
 	for view in $(HANDOFF_TILE_COPIES); do \
 		cp $(HANDOFF_TILE_VIEWS)/$$view $(HANDOFF_DIR)/$$view || exit 1; \
 	done
@@ -209,7 +212,7 @@ handoff-liberty-check: handoff-views
 	mkdir -p $(HANDOFF_LOGS)
 	for corner in $(HANDOFF_CORNERS); do \
 		VIEW_CORNER=$$corner PORT_TIMING_PORTS="$(HANDOFF_LIBERTY_PORTS)" PORT_TIMING_RESULTS=$(HANDOFF_LOGS)/port_timing_$$corner.tsv \
-		LAYOUT_DB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF_CLUSTER_RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF_LOGS) \
+		LAYOUT_DB=$(HANDOFF_CLUSTER_DB) LAYOUT_SPEF=$(HANDOFF_CLUSTER_SPEF) VIEW_DIR=$(HANDOFF_LOGS) \
 		TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_SDC=constraints/sw_cluster.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call handoff_script,flow/sw_cluster/views.tcl,$(HANDOFF_LOGS)/port_timing_$$corner.log) || exit 1; \
 	done

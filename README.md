@@ -154,10 +154,12 @@ The project needs these tools on the path:
 | `make ci` | the test command: function checks with mutants at both levels, the tile flow through global placement with its gate checks and equivalence, the early constraint checks of both levels, and the floorplan check with its negative cases (`.ci/run` calls it) |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the Murphi models of the link protocol and the hop pipeline |
-| `make all` | both levels from RTL to GDS, the tile first |
-| `make signoff` | both levels from a clean checkout, sign-off of each, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
-| `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the flow's netlists and extractions, and within `make signoff` those of both levels' sign-off) |
-| `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the routed top at each corner |
+| `make all` | the released cluster: the tile from RTL to GDS, and the top as the base's routed top with the metal-only change (`make cluster-release`) |
+| `make cluster-release` | the base rebuilt by `make cluster-base` in a clone at `CLUSTER_BASE_COMMIT` (set in `flow/sw_cluster/base.mk`), the tile compared with the base's, and the change for this checkout's RTL made on the base's spare cells in `build/sw_cluster_eco` |
+| `make cluster` | a new layout of the top from its synthesis, as for a new base |
+| `make signoff` | the tile and the released top from a clean checkout, sign-off of each, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
+| `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the tile flow's and the change's netlists and extractions, and within `make signoff` those of both levels' sign-off) |
+| `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the released top at each corner |
 | `make cluster-cell-report`, `cluster-power-report`, `tile-cell-report`, `tile-power-report` | placed cells by kind, and workload power at TT split into clock, hold cells and the rest, on a routed build |
 | `make check-negative` | each own check on a damaged input, which it must fail |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the Liberty model's port arcs against the routed top at three corners in `liberty_check.rst` |
