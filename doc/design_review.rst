@@ -343,3 +343,120 @@ sessions of its own.
        setting. On the release build of 41ac351 with sign-off's extraction
        the pins see 55.2 to 65.6 ps at SS (53 assumed), 43.5 to 52.5 ps at
        TT (42) and 38.4 to 46.8 ps at FF (37).
+
+
+Review of the release 1.2 plan
+==============================
+
+The plan for spare cells and a metal-only identification register was read
+against the released slave, its timing records and the flow by a reviewer who
+had no part in it, who worked concrete cases through it. Each finding was
+checked on the design (the kit's libraries contain no 2:1 multiplexer, and
+the slave's ``ring_return`` term fires on any valid word while a request
+waits with no issue), and the plan was changed before it was issued. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R19
+     - An identification read must see ``hresp`` low in cycle A, so the
+       decode of index 0x3F joins the refused term in front of ``hresp``,
+       ``hreadyout`` and ``issue``. That decode is the top's tightest setup
+       path (+24.4 ps at SS in release 1.1). One NAND2 costs 27 to 41 ps at
+       SS without its wire, which adds about 0.17 fF per um, and a metal
+       change can neither resize nor buffer.
+     - high
+     - Try the change as an ECO on the placed base before the base is fixed.
+       The base keeps the setup reserve on the response registers that the
+       trial needs, and places spare groups beside them.
+     - the trial on the placed base (run record "Release 1.2"), the
+       metal-only stage's own timing of its routing, and sign-off slack of
+       the changed top
+     - partly closed: after the one-gate mapping of the critical endpoints
+       the routed change meets setup at SS by 19.3 ps on its own
+       extraction. The placed trial was about 75 ps optimistic. Sign-off of
+       the changed top is pending.
+   * - R20
+     - The kit has no 2:1 multiplexer, and the change needs about 52 cells
+       rather than 42: 11 for the decode, 32 selections, an inverter and
+       three or four buffers for a select with 32 loads, 4 for the next
+       state, and a reset term for the new flop, since SDFHx1 has no reset.
+       A grid of 1.5% (about 41 groups in the top) spread over the adapters
+       leaves the slave few spares. A selection served from 100 um away
+       drives about 17 fF, about 230 ps for a NAND2xp5 at SS.
+     - high
+     - AO22 selections sharing one inverted select. Beside the grid, groups
+       rich in AO22 and OA22 are placed at the response and ``hrdata``
+       registers, their number set by the trial.
+     - the patch record, which lists every spare used with its distances,
+       and sign-off slack and frozen check of the changed top
+     - partly closed: the patch record lists every spare with its
+       distances. Sign-off of the changed top is pending.
+   * - R21
+     - Once ``rtl/`` and ``tb/`` hold the change, a checkout holds no base to
+       rebuild. The released testbench was also locked, and the slave's unit
+       bench expects ERROR at index 0x3F and uses that index for its
+       second-error-cycle case.
+     - high
+     - The testbench is opened for this change. The base top is rebuilt in a
+       clean clone from the files of the base commit, named by hash, and the
+       build stops with the reason where that history is missing. Existing
+       cases change only where index 0x3F expected ERROR, and the
+       second-error-cycle case moves to index 0x3E.
+     - the release run from a clean clone, which rebuilds a base equal to
+       the signed-off base (DEF compared), and the testbench diff against
+       release 1.1 in run record "Release 1.2"
+     - open: the release run from a clean clone is pending. ``make
+       cluster-release`` rebuilds the base by its hash, and a shallow clone
+       stops with the reason.
+   * - R22
+     - Spare flops on the chains before the tree is built have no clock
+       arrival, so the reordering of the chains by clock leaf stops on them.
+       Left off the chains, they fail the floorplan check and the scan shift
+       check as scan flops on no chain, at both levels.
+     - medium
+     - Spares carry a name prefix and are placed after stitching. The scan
+       checks leave out a spare flop whose clock is tied and count a clocked
+       one like every other scan flop. The new flop is stitched into a top
+       chain in metal (longest chain 555, limit 600).
+     - the scan shift check on the changed top with the new flop on its
+       chain, and negative cases in which a clocked spare on no chain fails
+       both checks
+     - partly closed: both checks fail on the negative cases as they
+       should. The scan shift check on the changed top is pending.
+   * - R23
+     - After a one-cycle ``hresetn`` a word left in the ring can reach the
+       tail at the first edge R with ``hresetn`` high. An identification read
+       accepted at R waits with no issue, so ``ring_return`` fires, and an
+       error bit in that word turns the answer into ERROR.
+     - low
+     - A pending identification read takes priority over ``ring_return``,
+       below reset and accept.
+     - testbench ``+test=ident``, whose one-cycle ``hresetn`` case accepts an
+       identification read at the release edge
+     - closed: ``+test=ident`` passes in the function sign-off of both
+       levels and fails on the RTL of release 1.1
+   * - R24
+     - A change at the response registers decodes AHB inputs, whose minimum
+       input delay is 0, in two or three spare gates. On the routed base it
+       missed hold at FF by up to 28.5 ps, and a metal change cannot add a
+       hold cell.
+     - medium
+     - Two HB4xp67 delay spares in each response group, and a hold repair
+       in the metal-only stage that uses free spares only, on the changed
+       net with the most setup slack, and stops when none is free.
+     - the stage's timing report, and sign-off hold of the changed top
+     - partly closed: with 6 delay spares every changed endpoint meets hold
+       at FF by 9.8 ps or more in the stage's report. Sign-off of the
+       changed top is pending.
+
+R24 was not raised by the review. The first run of the metal-only stage on
+the routed base found it.
