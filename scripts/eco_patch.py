@@ -1288,6 +1288,10 @@ class Engine:
                 continue
             if net not in self.base_model.driver:
                 continue
+            # a port's net feeds its input buffer and nothing else, so its buffered copy is taken
+            if self.base_model.driver[net][0] == "port" or \
+                    any(load[0] == "port" for load in self.base_model.loads.get(net, [])):
+                continue
             if not value.any() or not (~value).any():
                 continue
             index.setdefault(hash(value.tobytes()), []).append(net)
