@@ -67,7 +67,7 @@ eco_stage = $(ECO_SETTINGS) ECO_RELEASE_UM=$(ECO_RELEASE_UM) ECO_BASE=$(abspath 
 
 ECO_SCRIPTS := flow/sw_cluster/eco.tcl flow/sw_cluster/extract.tcl $(CLUSTER_SDC) $(CLUSTER_CONFIG)
 
-.PHONY: cluster-eco cluster-eco-trial
+.PHONY: cluster-eco cluster-eco-trial cluster-eco-record
 
 cluster-eco: $(ECO_BUILD)/eco.def $(ECO_BUILD)/eco.v $(ECO_BUILD)/eco.gds
 
@@ -81,9 +81,9 @@ cluster-eco-trial:
 	  ECO_PATCH_DIR=$(ECO_BUILD)/trial/patch ECO_PATCH=$(ECO_BUILD)/trial/patch.json $(ECO_BUILD)/trial/eco_timing.rpt
 endif
 
-$(ECO_BUILD)/base.spef: $(ECO_BASE) flow/sw_cluster/write_def.tcl flow/sw_cluster/extract.tcl
+$(ECO_BUILD)/base.spef: $(ECO_BASE_STAMP) flow/sw_cluster/write_def.tcl flow/sw_cluster/extract.tcl
 	mkdir -p $(@D)
-	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $(@D))/base_extract.def \
+	LAYOUT_DB=$(abspath $(ECO_BASE)) LAYOUT_DEF=$(abspath $(@D))/base_extract.def \
 	  $(call cluster_script,flow/sw_cluster/write_def.tcl,$(@D)/base_def.log)
 	EXTRACT_DEF=$(abspath $(@D))/base_extract.def EXTRACT_SPEF=$(abspath $@).partial PLATFORM_DIR=$(PLATFORM_DIR) $(eco_lefs) \
 	  $(ECO_EXTRACT_EXE) -no_init -threads $(CLUSTER_THREADS) -exit flow/sw_cluster/extract.tcl > $(@D)/base_extract.log 2>&1
@@ -91,7 +91,7 @@ $(ECO_BUILD)/base.spef: $(ECO_BASE) flow/sw_cluster/write_def.tcl flow/sw_cluste
 	mv $@.partial $@
 
 # apply, route, extract and time
-$(ECO_BUILD)/eco.odb: $(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_PATCH) $(ECO_SCRIPTS)
+$(ECO_BUILD)/eco.odb: $(ECO_BASE_STAMP) $(ECO_BASE_SPEF) $(ECO_PATCH) $(ECO_SCRIPTS)
 	mkdir -p $(@D)
 	$(call eco_stage,$(@D),0,$(ECO_BASE))
 
@@ -121,3 +121,11 @@ $(ECO_BUILD)/eco.gds: $(ECO_BUILD)/eco.def $(ECO_BUILD)/klayout.lyt $(TILE_GDS)
 	  -rd tech_file=$(abspath $(ECO_BUILD)/klayout.lyt) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/eco_gds.log 2>&1
 	mv $(@D)/eco_part.gds $@
+
+# tables of the change for its run record: spares, delay spares and nets routed
+ECO_RECORD_RUN ?= make cluster-release at $(shell git rev-parse --short HEAD)
+
+$(ECO_BUILD)/change.rst: $(ECO_PATCH) $(ECO_BUILD)/eco_timing.rpt scripts/eco_record.py
+	python3 scripts/eco_record.py --patch $(ECO_PATCH) --timing $(ECO_BUILD)/eco_timing.rpt --run "$(ECO_RECORD_RUN)" --out $@
+
+cluster-eco-record: $(ECO_BUILD)/change.rst

@@ -10,17 +10,28 @@ ECO_KEEP_TIED ?= u_ahb.hrdata[7:0]
 ECO_CRITICAL ?= u_ahb.hresp u_ahb.hreadyout u_ahb.id_pending
 ECO_PATCH_OPTIONS ?=
 
-.PHONY: eco-patch eco-patch-negative
+.PHONY: eco-patch eco-patch-negative ECO_FORCE
+
+# The base's own make runs on every call, so the stages on it follow its
+# content, not its date.
+STAMP ?= python3 scripts/stamp.py
+ECO_BASE_STAMP := $(ECO_PATCH_DIR)/base.stamp
+
+$(ECO_BASE_STAMP): $(ECO_BASE) ECO_FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_BASE)
+
+ECO_FORCE:
 
 # the scan outputs are left out, as in the equivalence copy, because the comparison holds scan_en low
-$(ECO_PATCH_DIR)/base.v: $(ECO_BASE) flow/common/write_netlist.tcl
+$(ECO_PATCH_DIR)/base.v: $(ECO_BASE_STAMP) flow/common/write_netlist.tcl
 	mkdir -p $(@D)
-	LAYOUT_DB=$(abspath $<) LAYOUT_NETLIST=$(abspath $@) \
+	LAYOUT_DB=$(abspath $(ECO_BASE)) LAYOUT_NETLIST=$(abspath $@) \
 		$(call cluster_script,flow/common/write_netlist.tcl,$(ECO_PATCH_DIR)/base_netlist.log)
 
-$(ECO_PATCH_DIR)/base.def: $(ECO_BASE) flow/sw_cluster/write_def.tcl
+$(ECO_PATCH_DIR)/base.def: $(ECO_BASE_STAMP) flow/sw_cluster/write_def.tcl
 	mkdir -p $(@D)
-	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $@) \
+	LAYOUT_DB=$(abspath $(ECO_BASE)) LAYOUT_DEF=$(abspath $@) \
 		$(call cluster_script,flow/sw_cluster/write_def.tcl,$(ECO_PATCH_DIR)/base_def.log)
 
 $(ECO_PATCH): $(ECO_PATCH_DIR)/base.v $(ECO_PATCH_DIR)/base.def $(ECO_NEW_NETLIST) scripts/eco_patch.py
