@@ -168,6 +168,10 @@ if {[catch {
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       continue
     }
+    # a spare flop keeps its clock pin tied until a change uses it
+    if {[regexp {(^|/)spare_[^/]*/CLK$} [get_full_name $pin]] && (abs($early) > 1e30 || abs($late) > 1e30)} {
+      continue
+    }
     set level top
     regexp {^(u_tile\d+)/} [get_full_name $pin] -> level
     dict lappend arrivals $level [expr {($early + $late) / 2.0}]
