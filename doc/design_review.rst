@@ -431,7 +431,9 @@ requirement was eased.
        chain, and negative cases in which a clocked spare on no chain fails
        both checks
      - partly closed: both checks fail on the negative cases as they
-       should. The scan shift check on the changed top is pending.
+       should. The scan shift check passed on the changed top with the
+       new flop on chain 133 (556 flops, ``make scan`` at a5a9cd0); the
+       release run is pending.
    * - R23
      - After a one-cycle ``hresetn`` a word left in the ring can reach the
        tail at the first edge R with ``hresetn`` high. An identification read

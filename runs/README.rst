@@ -372,3 +372,39 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.1
+   * - spare-cell base, from a clean checkout
+     - 8d884c5
+     - sw_tile
+     - whole sign-off under the release bars, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 23,412 die
+     - release-1.2
+   * - spare-cell base, from a clean checkout
+     - 8d884c5
+     - sw_cluster
+     - whole sign-off under the release bars, SIGNOFF PASS; own flat timing
+       failed on the spare flops' tied clocks and passed with the script of
+       d0f4fec
+     - +62.2
+     - 0
+     - +4.6
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2
+   * - identification register in metal on the base
+     - a5a9cd0
+     - sw_cluster
+     - metal change routed (125 nets, others held); 19 sign-off checks pass
+       at 3146472, frozen and equivalence among them
+     - +18.6
+     - 0
+     - +5.5
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2, release-1.2-change

@@ -10,7 +10,7 @@ edge adapters and an AHB-Lite slave that loads routes and buffer programs into
 the tiles over a configuration ring. Routes and programs are static while a
 region runs, and tensors stream with valid and credit flow control.
 
-![Routed cluster of release 1.1: eight tiles over the south strip](doc/layout.png)
+![Routed cluster of release 1.2: the spare-cell base with the identification register made in metal, eight tiles over the south strip](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 cycle rules are in [doc/interface.rst](doc/interface.rst), and the notes for
@@ -18,103 +18,125 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1: both levels are signed off under the release bars, which allow
-no open item. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
-commit 41ac351, building both levels from nothing, gave SIGNOFF PASS for
-`sw_tile` and `sw_cluster` in 2 h 4 min, every own check passed, and
-`make handoff`, `make check-negative` and `make model` passed on the same
-commit. An earlier release run at de8cf73 made the same layouts, byte for
-byte. How the runs were made, and the figures against release 1.0, are in
-[runs/release-1.1.rst](runs/release-1.1.rst). The figures below come from
-the run at 41ac351 unless a row names another. Release 1.0 was signed
-off at commit 28c404c with its record renewed up to a9e4c7f, and its record
-stays in [runs/release-1.0.rst](runs/release-1.0.rst).
+Release 1.2 is under way and not yet released; release 1.1 (commit 41ac351)
+stays the signed-off release. Release 1.2 adds spare cells to both levels and
+makes one functional change on them in metal only: an identification
+register at index 0x3F of every tile window, answered by the AHB-Lite slave.
+
+- The base with spare cells is commit 8d884c5, with the function of release
+  1.1. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it, built
+  from nothing, gave SIGNOFF PASS for `sw_tile` and `sw_cluster` in 2 h 10 min.
+  Every own check passed but the flat timing, whose script stopped on the
+  tied clocks of the spare flops; fixed at d0f4fec and run again on the same
+  sign-off outputs, it passed. Its record against release 1.1 is in
+  [runs/release-1.2.rst](runs/release-1.2.rst).
+- The identification register is in `rtl/` and `tb/` from commit 7254f96.
+  Its bench run `+test=ident` passes at both levels and fails on the RTL of
+  release 1.1; coverage stays at 100% of lines and branches and every drawn
+  mutant is caught at both levels.
+- `make cluster-release` rebuilds the base from its commit in a clone and
+  makes the change on its spare cells: 57 spares for the logic and 5 spare
+  delay cells for hold, 125 nets routed with every other wire held, setup
+  +18.1 ps at SS and hold +4.3 ps at FF on the stage's own extraction. A
+  partial sign-off of the changed top at 3146472 passed every check it ran,
+  the frozen check (base layers, ports, pins, pin order and outline against
+  the base) and the equivalence with the new RTL's synthesis among them. The
+  whole release run of both levels from one commit has not been run.
+
+The records of release 1.1 and 1.0 stay in
+[runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 Closed: the full-size RTL and its twelve-run testbench, with 100% line and
-branch coverage and every mutant caught at both levels; the Murphi models of
-the link protocol and the hop pipeline; both levels placed, routed and
-streamed to GDS on the designed floorplan, within the outline goals; the top's
-clock structure, a trunk to the tile pins and a register tree balanced against
-the tile's insertion delay, measured at one slew per corner near the
-trunk's; the
-top's hold cells cut from 4,432 to 889 by fixing each class at its cause
-([runs/cluster-clock-tree.rst](runs/cluster-clock-tree.rst)); a routed repair
-stage that routes only what it changed and times its own routing; threshold
-recovery in the routed tile ([runs/tile-leakage.rst](runs/tile-leakage.rst));
-the whole sign-off of both levels; the project's own checks of the floorplan,
-targets, scan chains, four-state run and flat timing across both levels;
-design review findings R1 to R16 and R18, with R17 closed but for the lead
-per corner, and C1 and C2 of the review of the clock structure as built
-(doc/design_review.rst); the hand-off views built and read
-back by `make handoff`, with every arc of the timing model under one
-convention and compared with the routed top at three corners. RTL freeze is
-declared at commit 0a6afa2, and the two RTL changes since, both for a failing
-bench run, are listed in the specification.
+branch coverage and every mutant caught at both levels, the identification
+register and its run included; the Murphi models of the link protocol and
+the hop pipeline; both levels placed, routed and streamed to GDS on the
+designed floorplan, within the outline goals, with spare cells at both
+levels; the top's clock structure, a trunk to the tile pins and a register
+tree balanced against the tile's insertion delay; a routed repair stage that
+routes only what it changed and times its own routing; threshold recovery in
+the routed tile; the whole sign-off of both levels of the base; the metal
+change of the top, made by script on the base's spare cells with only its
+own nets routed, frozen against the base and proved equal to the new RTL;
+the project's own checks of the floorplan, targets, scan chains, four-state
+run and flat timing; design review findings R1 to R18 and R23, and C1 and C2
+of the review of the clock structure as built (doc/design_review.rst); the
+hand-off views built and read back by `make handoff` (release 1.1).
 
 Open, with nothing in `signoff/pending`:
 
-- The fakeram7_128x64 cell in the merged GDS is empty, because the kit ships
-  only an abstract of the macro. Every read-cycle and power figure that rests
-  on its typical-only Liberty is an estimate, and the macros hold 2.06 mW of
-  the tile's 2.09 mW of leakage at TT, which threshold recovery cannot reach.
-- The top's 889 hold cells meet the aim of fewer than 1,000 by a small
-  margin: 640 of them are delay cells that the south-edge port budgets need,
-  and the rest move by a few hundred with the lead from one layout to the
-  next.
+- The release run of release 1.2 (one `make signoff SIGNOFF_ARGS=--release`
+  from a clean clone that builds the tile, the base top and the change, and
+  `make handoff`, `make check-negative` and `make model` on that commit) has
+  not been run. Review findings R19 to R22 and R24 close with it.
+- The top's hold cells miss the aim of fewer than 1,000 in the base: 1,056,
+  of which 641 are delay cells that the port budgets need (889 at release
+  1.1). The register tree that the builder makes moves with small placement
+  changes, and the lead of the top's registers then differs between SS and
+  FF by 15 to 45 ps against 4 ps at release 1.1. Three kinds of attempt are
+  recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
+- The change was first tried on the placed base, whose timing proved about
+  75 ps optimistic against the routed change; the routed change is the
+  measure.
+- A later metal change on the layout of release 1.2 is not yet supported by
+  the build: the base clone builds a fresh layout of its commit.
 - The lead of the top's registers over the tiles' cannot be set apart at SS
   and FF with buffers, and the tile's insertion delay is measured at one
-  fixed trunk slew per corner (review finding C3): 53 ps at SS and 37 ps at
-  FF, where the built trunk gives the tile pins 55.2 to 65.6 ps and 38.4 to
-  46.8 ps (the clock report of 9d438be, run on the release build of 41ac351
-  with sign-off's extraction).
-- The tile's setup margin at SS is 5.9 ps (a mesh input into its buffer), and
-  the ring input paths sit close to it (runs/tile-ring-path.rst).
-- A plane_start reset mutant in a write generator cannot be shown by any
-  legal input, because the fabric reset empties the write buffer and a write
-  never issues in the first cycle after it. Sign-off has not drawn it.
+  fixed trunk slew per corner (review finding C3).
+- The fakeram7_128x64 cell in the merged GDS is empty, because the kit ships
+  only an abstract of the macro. Every read-cycle and power figure that rests
+  on its typical-only Liberty is an estimate.
+- A reset term mutant of the identification flop, and a plane_start reset
+  mutant in a write generator, cannot be shown by any legal input. Sign-off
+  has drawn neither.
 - The top's DRC deck runs on a draw of 533 of 2,664 of the die's windows of
   10 um, so the rest of the top was not checked by it.
 
 ## Targets and results
 
-Figures from the release run at commit 41ac351 unless the run column names
-another.
+Figures of release 1.2 so far: the base's sign-off at commit 8d884c5, and
+the changed top where the run column names it. The release 1.1 figures are in
+its record.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +5.9 ps at SS, hold +4.7 ps at FF; top: setup +24.4 ps at SS, hold +3.0 ps at FF; flat: setup +24.5 ps at SS, hold +3.0 ps at FF on both levels' sign-off netlists and extractions | sign-off of each level, the flat timing of `make signoff` |
-| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; top: +0.95 ns at SS | sign-off of each level |
-| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 555; all 140 flush | `make scan`, `scripts/check_floorplan.py` |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +10.3 ps at SS, hold +8.2 ps at FF; base top: setup +62.2 ps at SS, hold +4.6 ps at FF; changed top: setup +18.6 ps at SS, hold +5.5 ps at FF; flat (base): setup +32.1 ps at SS, hold +4.7 ps at FF on both levels' sign-off extractions | sign-off of each level at 8d884c5, the flat timing of its `make signoff`; the changed top's partial sign-off at 3146472 |
+| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; base top +0.95 ns, changed top +0.95 ns at SS | sign-off at 8d884c5, partial sign-off at 3146472 |
+| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 556 with the identification flop; all 140 flush, 741 spare flops left out | `make scan` on the changed top at a5a9cd0, `scripts/check_floorplan.py` |
 | south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster |
 | AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster |
-| port registers against the mean clock arrival | 50 ps | tile 7.2 ps, top 19.4 ps at SS | sign-off clocks check |
-| SLVT share | at most 35% of cells | tile 5.8%, top 0.8%, all levels 5.2% | `scripts/check_targets.py` |
-| tile utilization | 46% at the start | 45.9% at the floorplan, 48.2% routed | `scripts/check_targets.py` |
+| port registers against the mean clock arrival | 50 ps | tile 27.5 ps, base top 13.9 ps, changed top 13.9 ps at SS | sign-off clocks check |
+| SLVT share | at most 35% of cells | tile 3.1%, base top 0.7%, all levels 2.8% | `scripts/check_targets.py` at 8d884c5 |
+| tile utilization | 46% at the start | 45.87% at the floorplan, 48.38% routed | `scripts/check_targets.py` at 8d884c5 |
 | channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` |
 | routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check |
-| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.223% worst rail; top: VDD 1.53%, VSS 1.87% at the bump feed points | sign-off ir check |
+| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.179% worst rail; base top: 1.90% worst rail | sign-off ir check at 8d884c5 |
 | outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check |
-| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,518 | sign-off size check, synthesis |
-| hold cells in the top | fewer than 1,000 | 889: 248 from the repair and 640 delay cells on the data inputs, with one on `hresetn` (4,432 at release 1.0) | `make cluster-clock-report` |
+| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,016 (base) and 21,045 (new RTL) | sign-off size check, synthesis |
+| hold cells in the top | fewer than 1,000 | missed: 1,056 in the base, 415 from the repair and 641 delay cells on the data inputs and `hresetn` (889 at release 1.1) | `make cluster-cell-report` on the base of 8d884c5 |
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles, checked at the egress edge ([runs/memory-change.rst](runs/memory-change.rst)) | bench `r1_read_latency` |
 | edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload` |
 | slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
-| read cycle at SS | positive slack | 525.5 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py` |
+| read cycle at SS | positive slack | 525.5 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py` at release 1.1; not yet run on the tile with spares |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| power, workload | none stated | tile 21.63 mW (6.83 mW in the macros, 2.09 mW of leakage); cluster 188.29 mW, of which 15.27 mW in the top's own cells | sign-off power check |
+| power, workload | none stated | tile 21.94 mW (6.83 mW in the macros, 2.085 mW of leakage); cluster 190.72 mW (base) | sign-off power check at 8d884c5 |
+| spare cells | about 1.5% of each level's placed cells | tile 451 of 30,288 (1.5%); top 617 of 30,959 (2.0%, 1.5% on the grid) | `flow/common/spares.tcl` at 8d884c5 |
+| metal-only change | no cell added, removed, moved or resized, fill unchanged | frozen: 0 changes in base layers, ports, pins, pin order and outline; 125 nets routed; equivalent to the new RTL's synthesis | partial sign-off of the changed top at 3146472 |
+| identification register | read OKAY with one wait state, write ERROR | run `+test=ident` passes at both levels, fails on the RTL of release 1.1 | sign-off function checks, CI at cbf68ef |
 
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
 specification gives the corrected size, with the top's size by unit. The
-routed tile has 30,113 cells and the routed top 30,397 with buffers, clock
-tree and hold cells, and the cluster holds 128 macros.
+routed tile of the base has 30,288 cells, 451 of them spares, and the routed
+top 30,959, 617 of them spares, with buffers, clock tree and hold cells, and
+the cluster holds 128 macros.
 
 ## Bank map
 
 Each logical bank of the tensor buffer is two fakeram7_128x64 macros deep
 and two wide. The full table with the macros' places is
 [doc/bank_map.rst](doc/bank_map.rst), generated by `scripts/bank_map.py`
-from the routed tile of the release run. Slack is the worst setup slack from
+from the routed tile of the release 1.1 run. Slack is the worst setup slack from
 the macro clock through `rd_out` to the bank's read-data register at SS, an
 estimate because the macro Liberty is typical only.
 
@@ -169,8 +191,9 @@ a link to a larger disk.
 
 `.ci/run` installs the Debian packages that the checks use, runs `make ci`
 with the HOME it is given, and stops at once when the checkout or `/tmp` has
-less than 4 GB free. On 15 cores it passed in 11 min 21 s with an empty HOME
-in a clean checkout of fd2bb4b.
+less than 4 GB free. On 15 cores it passed in 13 min 5 s with an empty HOME
+in a clean checkout of cbf68ef. `make cluster-release` needs the repository's
+history back to the base commit, and about 3 GB more under `build/base`.
 
 ## Layout of the repository
 
