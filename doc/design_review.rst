@@ -381,7 +381,7 @@ requirement was eased.
        metal-only stage's own timing of its routing, and sign-off slack of
        the changed top
      - partly closed: after the one-gate mapping of the critical endpoints
-       the routed change meets setup at SS by 19.3 ps on its own
+       the routed change meets setup at SS by 18.1 ps on its own
        extraction. The placed trial was about 75 ps optimistic. Sign-off of
        the changed top is pending.
    * - R20
@@ -456,8 +456,8 @@ requirement was eased.
        in the metal-only stage that uses free spares only, on the changed
        net with the most setup slack, and stops when none is free.
      - the stage's timing report, and sign-off hold of the changed top
-     - partly closed: with 6 delay spares every changed endpoint meets hold
-       at FF by 9.8 ps or more in the stage's report. Sign-off of the
+     - partly closed: with 5 delay spares every changed endpoint meets hold
+       at FF by 11.2 ps or more in the stage's report. Sign-off of the
        changed top is pending.
 
 R24 was not raised by the review. The first run of the metal-only stage on
