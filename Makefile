@@ -34,7 +34,7 @@ FLAT_TIMING_OPTIONS ?= --cluster-netlist $(CLUSTER_RELEASE_NETLIST) --cluster-sp
 HANDOFF_FLOW ?= tile cluster-release
 HANDOFF_CLUSTER_DB := $(CLUSTER_RELEASE_ODB)
 HANDOFF_CLUSTER_GDS := $(CLUSTER_RELEASE_GDS)
-HANDOFF_CLUSTER_SPEF := $(CLUSTER_RELEASE_SPEF)
+HANDOFF_CLUSTER_SPEF := $(ECO_BUILD)/eco_layout.spef
 
 include tools/scan.mk
 include tools/xcheck.mk
@@ -74,7 +74,7 @@ cluster-release:
 	fi
 	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) tile cluster-base
 	$(MAKE) --no-print-directory base-tile-check
-	$(MAKE) --no-print-directory cluster-eco $(CLUSTER_RELEASE_NETLIST)
+	$(MAKE) --no-print-directory cluster-eco $(CLUSTER_RELEASE_NETLIST) $(ECO_BUILD)/eco_layout.spef
 
 # The change's own netlist leaves out the scan outputs, which the scan and
 # flat timing checks need.

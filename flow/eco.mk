@@ -129,3 +129,9 @@ $(ECO_BUILD)/change.rst: $(ECO_PATCH) $(ECO_BUILD)/eco_timing.rpt scripts/eco_re
 	python3 scripts/eco_record.py --patch $(ECO_PATCH) --timing $(ECO_BUILD)/eco_timing.rpt --run "$(ECO_RECORD_RUN)" --out $@
 
 cluster-eco-record: $(ECO_BUILD)/change.rst
+
+# The hand-off's timing model is extracted by the layout tool, so its port arcs
+# are compared with the changed top under the same extraction.
+$(ECO_BUILD)/eco_layout.spef: $(ECO_BUILD)/eco.odb flow/sw_cluster/layout_spef.tcl
+	LAYOUT_DB=$(abspath $<) LAYOUT_SPEF=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call cluster_script,flow/sw_cluster/layout_spef.tcl,$(ECO_BUILD)/eco_layout_spef.log)
