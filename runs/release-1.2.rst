@@ -470,6 +470,16 @@ The times are wall clock on 15 cores, with other runs beside them.
        Liberty check's negative tests need a top sign-off folder and a
        hand-off, which that build did not have
      - 5 min
+   * - ``make handoff``
+     - 13ae1ce, then ab64458
+     - every view of the changed top built and read back; the Liberty check
+       first failed (213 of 216 arcs 9 to 14 ps apart), because the model is
+       extracted by the layout tool and the changed top was timed on
+       sign-off's extraction; with the layout tool's extraction of the
+       changed top (ab64458) ``LIBERTY CHECK PASS: 216 arcs at 3 corners,
+       the largest difference 1.0 ps (tolerance 2.0 ps), 0 arcs waived``;
+       its negative test 5 of 5 as expected
+     - 2 min 13 s
    * - ``.ci/run`` with an empty HOME, in a clean clone
      - 5dc53e7 and cbf68ef
      - passed both times
@@ -482,8 +492,7 @@ Not run
   SIGNOFF_ARGS=--release`` from a clean clone that builds the tile, the base
   top and the change, with ``make handoff``, ``make check-negative`` and
   ``make model`` on the same commit. The changed top has therefore not had
-  its DRC deck, power, IR, gate simulation or record checks, and the
-  hand-off views of the changed top have not been built.
+  its DRC deck, power, IR, gate simulation or record checks.
 - Whether the drawn DRC windows of the top cover the spares that the change
   uses was not checked.
 - The patch search proves its cones with ABC; eqcheck was not tried for that

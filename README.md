@@ -40,8 +40,11 @@ register at index 0x3F of every tile window, answered by the AHB-Lite slave.
   +18.1 ps at SS and hold +4.3 ps at FF on the stage's own extraction. A
   partial sign-off of the changed top at 3146472 passed every check it ran,
   the frozen check (base layers, ports, pins, pin order and outline against
-  the base) and the equivalence with the new RTL's synthesis among them. The
-  whole release run of both levels from one commit has not been run.
+  the base) and the equivalence with the new RTL's synthesis among them.
+  `make handoff` built and read back every view of the changed top, and its
+  timing model held the routed port arcs within 1.0 ps at three corners
+  (ab64458). The whole release run of both levels from one commit has not
+  been run.
 
 The records of release 1.1 and 1.0 stay in
 [runs/release-1.1.rst](runs/release-1.1.rst) and
@@ -61,7 +64,7 @@ own nets routed, frozen against the base and proved equal to the new RTL;
 the project's own checks of the floorplan, targets, scan chains, four-state
 run and flat timing; design review findings R1 to R18 and R23, and C1 and C2
 of the review of the clock structure as built (doc/design_review.rst); the
-hand-off views built and read back by `make handoff` (release 1.1).
+hand-off views built and read back by `make handoff`, on the changed top.
 
 Open, with nothing in `signoff/pending`:
 
