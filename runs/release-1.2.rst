@@ -480,10 +480,15 @@ The times are wall clock on 15 cores, with other runs beside them.
        the largest difference 1.0 ps (tolerance 2.0 ps), 0 arcs waived``;
        its negative test 5 of 5 as expected
      - 2 min 13 s
+   * - ``make model``
+     - 13a79d1
+     - every model passed, and the rate model at depth 3 gave its expected
+       counterexample
+     - 54 s
    * - ``.ci/run`` with an empty HOME, in a clean clone
-     - 5dc53e7 and cbf68ef
-     - passed both times
-     - 13 min 51 s and 13 min 5 s
+     - 5dc53e7, cbf68ef and 13a79d1
+     - passed each time
+     - 13 min 51 s, 13 min 5 s and 12 min 56 s
 
 Not run
 -------

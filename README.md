@@ -195,8 +195,8 @@ a link to a larger disk.
 
 `.ci/run` installs the Debian packages that the checks use, runs `make ci`
 with the HOME it is given, and stops at once when the checkout or `/tmp` has
-less than 4 GB free. On 15 cores it passed in 13 min 5 s with an empty HOME
-in a clean checkout of cbf68ef. `make cluster-release` needs the repository's
+less than 4 GB free. On 15 cores it passed in 12 min 56 s with an empty
+HOME in a clean checkout of 13a79d1. `make cluster-release` needs the repository's
 history back to the base commit, and about 3 GB more under `build/base`.
 
 ## Layout of the repository
