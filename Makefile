@@ -73,7 +73,7 @@ cluster-release:
 		exit 1; \
 	fi
 	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) tile cluster-base
-	$(MAKE) --no-print-directory base-tile-check
+	$(MAKE) --no-print-directory base-tile-check base-def-check
 	$(MAKE) --no-print-directory cluster-eco $(CLUSTER_RELEASE_NETLIST) $(ECO_BUILD)/eco_layout.spef
 
 # The change's own netlist leaves out the scan outputs, which the scan and

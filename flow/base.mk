@@ -12,7 +12,7 @@ BASE_TILE_DEF := $(BASE_BUILD)/sw_tile/final.def
 BASE_OUTPUTS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef $(BASE_RESULTS)/6_final.gds \
 	$(BASE_DEF) $(BASE_PLACE_DEF) $(BASE_TILE_DEF)
 
-.PHONY: cluster-base base-tile-check BASE_FORCE
+.PHONY: cluster-base base-tile-check base-def-check BASE_FORCE
 
 cluster-base: $(BASE_OUTPUTS)
 
@@ -50,5 +50,20 @@ base-tile-check: $(TILE_BUILD)/final.def $(BASE_TILE_DEF)
 		echo "base: cmp $(TILE_BUILD)/final.def $(BASE_TILE_DEF)"; \
 		exit 1; }
 	@echo "base: tile final.def equal to that of commit $(CLUSTER_BASE_COMMIT)"
+
+# the rebuilt base must be the signed-off one, byte for byte
+# An empty digest fails, so that the check never passes unread.
+base-def-check: $(BASE_DEF) $(BASE_TILE_DEF)
+	@for pair in "$(CLUSTER_BASE_DEF_SHA256) $(BASE_DEF)" "$(CLUSTER_BASE_TILE_DEF_SHA256) $(BASE_TILE_DEF)"; do \
+		set -- $$pair; \
+		if [ $$# -ne 2 ]; then echo "base: no digest given for the base's routed DEF ($$*)"; exit 1; fi; \
+		seen=$$(sha256sum "$$2" | cut -d ' ' -f 1); \
+		if [ "$$seen" != "$$1" ]; then \
+			echo "base: $$2 is not the signed-off base of commit $(CLUSTER_BASE_COMMIT)"; \
+			echo "base: sha256 $$seen, expected $$1"; \
+			exit 1; \
+		fi; \
+		echo "base: $$2 equal to the signed-off base (sha256 $$1)"; \
+	done
 
 BASE_FORCE:
