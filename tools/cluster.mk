@@ -20,10 +20,11 @@ cluster_flow = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 cluster_script = $(LAYOUT_EXE) -no_init -threads $(CLUSTER_THREADS) -exit $(1) > $(2) 2>&1
 
 # Equivalence of a netlist with the RTL, with the tiles compared at their pins:
-# $(call cluster_equivalence,DIR,LIBS). DIR holds in/net.v and must be a real
-# folder, since the checker refuses a path through a link.
+# $(call cluster_equivalence,DIR,LIBS[,JOB]). DIR holds in/net.v and must be a
+# real folder, since the checker refuses a path through a link. The job is
+# tools/cluster_equiv.yaml unless JOB names another.
 cluster_equivalence = mkdir -p $(1)/in && \
 	$(SYNTHESIS_EXE) ref --top sw_cluster $(addprefix --lib ,$(2)) --blackbox sw_tile --remove-port scan_out \
 	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(CLUSTER_RTL) > $(1)/ref.log 2>&1 && \
-	libs=$$(printf "'%s', " $(2)) && sed "s|LIBERTY|$${libs%, }|" tools/cluster_equiv.yaml > $(1)/job.yaml && \
+	libs=$$(printf "'%s', " $(2)) && sed "s|LIBERTY|$${libs%, }|" $(or $(3),tools/cluster_equiv.yaml) > $(1)/job.yaml && \
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > equiv.log 2>&1
