@@ -135,3 +135,22 @@ cluster-eco-record: $(ECO_BUILD)/change.rst
 $(ECO_BUILD)/eco_layout.spef: $(ECO_BUILD)/eco.odb flow/sw_cluster/layout_spef.tcl
 	LAYOUT_DB=$(abspath $<) LAYOUT_SPEF=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call cluster_script,flow/sw_cluster/layout_spef.tcl,$(ECO_BUILD)/eco_layout_spef.log)
+
+# equivalence of the changed top, spares and scan chains included, with this
+# checkout's RTL, the tiles compared at their pins; the repair may take SLVT.
+# The routed top is compared from a reset of both domains: from any start
+# state the checker found no relation between the registers, for the base's
+# routed top as well.
+ECO_EQUIV := $(shell mkdir -p $(ECO_BUILD) && cd $(ECO_BUILD) && pwd -P)/equiv
+ECO_EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+
+.PHONY: cluster-eco-equiv
+
+$(ECO_EQUIV)/equiv.log: $(ECO_BUILD)/eco.v tools/cluster_eco_equiv.yaml $(CLUSTER_RTL)
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $< $(@D)/in/net.v
+	$(call cluster_equivalence,$(@D),$(ECO_EQUIV_LIBS),tools/cluster_eco_equiv.yaml) || { tail -n 5 $@; mv $@ $(@D)/equiv_failed.log; exit 1; }
+
+cluster-eco-equiv: $(ECO_EQUIV)/equiv.log
