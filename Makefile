@@ -16,7 +16,8 @@ include flow/base.mk
 # The released top is the routed top of the base commit with the metal-only
 # change that this checkout's RTL needs. The top's own layout flow stays as
 # make cluster, which builds a new base.
-ECO_BASE := $(BASE_RESULTS)/6_final.odb
+ECO_BASE := $(BASE_ODB)
+ECO_BASE_PATCH := $(BASE_PATCH)
 ECO_NEW_NETLIST := $(CLUSTER_BUILD)/synth/sw_cluster.v
 ECO_BUILD := build/sw_cluster_eco
 CLUSTER_RELEASE_ODB := $(ECO_BUILD)/eco.odb

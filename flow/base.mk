@@ -5,12 +5,33 @@ BASE_DIR := build/base
 BASE_STAMPS := $(BASE_DIR)/stamps
 BASE_CHECKOUT := $(BASE_DIR)/checkout
 BASE_BUILD := $(BASE_CHECKOUT)/build
+# The base's top is either a new layout (make cluster at the base commit) or
+# itself a metal change on an earlier base (make cluster-release there).
+ifeq ($(CLUSTER_BASE_KIND),layout)
 BASE_RESULTS := $(BASE_BUILD)/sw_cluster/results/asap7/sw_cluster/base
+BASE_ODB := $(BASE_RESULTS)/6_final.odb
+BASE_SPEF := $(BASE_RESULTS)/6_final.spef
+BASE_GDS := $(BASE_RESULTS)/6_final.gds
 BASE_DEF := $(BASE_BUILD)/sw_cluster/final.def
 BASE_PLACE_DEF := $(BASE_BUILD)/sw_cluster/place.def
+BASE_TARGETS := cluster cluster-place
+BASE_PATCH :=
+else ifeq ($(CLUSTER_BASE_KIND),change)
+# The earlier base's placement is the placement of every later change; a
+# chain of more than two changes is not provided for.
+BASE_ODB := $(BASE_BUILD)/sw_cluster_eco/eco.odb
+BASE_SPEF := $(BASE_BUILD)/sw_cluster_eco/eco.spef
+BASE_GDS := $(BASE_BUILD)/sw_cluster_eco/eco.gds
+BASE_DEF := $(BASE_BUILD)/sw_cluster_eco/eco.def
+BASE_PLACE_DEF := $(BASE_BUILD)/base/checkout/build/sw_cluster/place.def
+BASE_TARGETS := cluster-release
+# the earlier change's patch names the registers that it made from spare flops
+BASE_PATCH := $(BASE_BUILD)/sw_cluster_eco/patch.json
+else
+$(error CLUSTER_BASE_KIND is '$(CLUSTER_BASE_KIND)', and must be layout or change)
+endif
 BASE_TILE_DEF := $(BASE_BUILD)/sw_tile/final.def
-BASE_OUTPUTS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef $(BASE_RESULTS)/6_final.gds \
-	$(BASE_DEF) $(BASE_PLACE_DEF) $(BASE_TILE_DEF)
+BASE_OUTPUTS := $(BASE_ODB) $(BASE_SPEF) $(BASE_GDS) $(BASE_DEF) $(BASE_PLACE_DEF) $(BASE_TILE_DEF) $(BASE_PATCH)
 
 .PHONY: cluster-base base-tile-check base-def-check BASE_FORCE
 
@@ -41,7 +62,7 @@ $(BASE_CHECKOUT)/Makefile: $(BASE_STAMPS)/commit
 # synthesis reads the tile's views only where they exist.
 $(BASE_OUTPUTS) &: $(BASE_CHECKOUT)/Makefile BASE_FORCE
 	$(MAKE) -C $(BASE_CHECKOUT) -j 1 tile-final tile-views
-	$(MAKE) -C $(BASE_CHECKOUT) -j 1 cluster cluster-place
+	$(MAKE) -C $(BASE_CHECKOUT) -j 1 $(BASE_TARGETS)
 
 # the tile of this checkout must be the base's
 base-tile-check: $(TILE_BUILD)/final.def $(BASE_TILE_DEF)

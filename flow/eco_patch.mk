@@ -9,6 +9,8 @@ ECO_LIBERTY ?= $(PLATFORM_DIR)/lib/NLDM $(TILE_LIB_SLOW)
 ECO_KEEP_TIED ?= u_ahb.hrdata[7:0]
 ECO_CRITICAL ?= u_ahb.hresp u_ahb.hreadyout u_ahb.id_pending
 ECO_PATCH_OPTIONS ?=
+# the patch that made the base, where the base is itself a metal change
+ECO_BASE_PATCH ?=
 
 .PHONY: eco-patch eco-patch-negative ECO_FORCE
 
@@ -34,10 +36,10 @@ $(ECO_PATCH_DIR)/base.def: $(ECO_BASE_STAMP) flow/sw_cluster/write_def.tcl
 	LAYOUT_DB=$(abspath $(ECO_BASE)) LAYOUT_DEF=$(abspath $@) \
 		$(call cluster_script,flow/sw_cluster/write_def.tcl,$(ECO_PATCH_DIR)/base_def.log)
 
-$(ECO_PATCH): $(ECO_PATCH_DIR)/base.v $(ECO_PATCH_DIR)/base.def $(ECO_NEW_NETLIST) scripts/eco_patch.py
+$(ECO_PATCH): $(ECO_PATCH_DIR)/base.v $(ECO_PATCH_DIR)/base.def $(ECO_NEW_NETLIST) scripts/eco_patch.py $(ECO_BASE_PATCH)
 	python3 scripts/eco_patch.py --base-netlist $(ECO_PATCH_DIR)/base.v --def $(ECO_PATCH_DIR)/base.def \
 		--new-netlist $(ECO_NEW_NETLIST) --liberty $(ECO_LIBERTY) --lef $(PLATFORM_DIR)/lef $(TILE_LEF) \
-		$(addprefix --keep-tied ,$(ECO_KEEP_TIED)) $(addprefix --critical ,$(ECO_CRITICAL)) $(ECO_PATCH_OPTIONS) \
+		$(addprefix --keep-tied ,$(ECO_KEEP_TIED)) $(addprefix --critical ,$(ECO_CRITICAL)) $(addprefix --base-patch ,$(ECO_BASE_PATCH)) $(ECO_PATCH_OPTIONS) \
 		--work $(ECO_PATCH_DIR)/work --patched-netlist $(ECO_PATCH_DIR)/patched.v --report $(ECO_PATCH_DIR)/patch.rst \
 		--out $@.partial > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 5 $(ECO_PATCH_DIR)/patch.log; exit 1; }
 	mv $@.partial $@

@@ -1182,7 +1182,18 @@ class Engine:
         self.masters = read_liberty(options.liberty)
         self.base = read_verilog(options.base_netlist, self.masters, options.top)
         self.new = read_verilog(options.new_netlist, self.masters, options.top)
-        self.base_model = Model(self.base, self.masters, self.constants, ignored_ports=options.ignore_port, tag="base")
+        # registers that an earlier change made from spare flops keep their spare names
+        self.inherited = []
+        if options.base_patch:
+            with open(options.base_patch) as handle:
+                earlier = json.load(handle)
+            for register in earlier.get("inherited_registers", []) + earlier.get("registers", []):
+                if register["instance"] not in self.base.instances:
+                    raise PatchError(f"{register['instance']} of {options.base_patch} is not in the base netlist")
+                self.inherited.append({"instance": register["instance"], "rtl_name": register["rtl_name"]})
+        self.base_renames = {register["instance"]: "reg:" + register["rtl_name"] for register in self.inherited}
+        self.base_model = Model(self.base, self.masters, self.constants, self.base_renames,
+                                ignored_ports=options.ignore_port, tag="base")
         self.new_model = Model(self.new, self.masters, self.constants, ignored_ports=options.ignore_port, tag="new")
         self.layout = Layout(options.def_path, options.lef)
         self.spares = Spares(self.base, self.base_model, self.masters, self.layout, options.spare_prefix)
@@ -1280,8 +1291,9 @@ class Engine:
 
     def find_cuts(self):
         base_values, new_values = self.base_values, self.new_values
+        # free spares carry nothing; spares that an earlier change used are logic like any other
         spare_outputs = {pins.get(self.spares.output[instance]) for instance, pins in self.base.instances.items()
-                         if instance in self.spares.output}
+                         if instance in self.spares.output and self.spares.free.get(instance, True)}
         index = {}
         for net, value in base_values.items():
             if net.startswith("@") or net in self.base_model.constant or net in spare_outputs:
@@ -2267,6 +2279,7 @@ class Engine:
             "nets_new": sorted(list(self.net_names.values()) + list(self.created_ties)),
             "reconnect": reconnect,
             "registers": registers,
+            "inherited_registers": self.inherited,
             "endpoints": changed,
             "kept_ties": kept,
             "cut_points": cuts,
@@ -2279,7 +2292,8 @@ class Engine:
         patched = apply_patch(self.base, patch, self.masters)
         write_verilog(patched, patched_path)
         again = read_verilog(patched_path, self.masters, self.options.top)
-        renames = {register["instance"]: "reg:" + register["rtl_name"] for register in patch["registers"]}
+        renames = dict(self.base_renames)
+        renames.update({register["instance"]: "reg:" + register["rtl_name"] for register in patch["registers"]})
         model = Model(again, self.masters, self.constants, renames, self.options.ignore_port, tag="patched")
         missing = [key for key in self.new_model.endpoints if key not in model.endpoints]
         if missing:
@@ -2476,6 +2490,8 @@ def arguments():
     parser.add_argument("--late-levels", type=int, default=2,
                         help="gate levels by which a cut input of a new critical register must lead the others "
                              "to be taken as late")
+    parser.add_argument("--base-patch", help="the patch that made the base, when the base is itself a metal change: "
+                        "its registers made from spare flops are paired by their RTL names")
     parser.add_argument("--top", default="sw_cluster")
     parser.add_argument("--words", type=int, default=512, help="64-pattern words of random simulation")
     parser.add_argument("--seed", type=int, default=1)

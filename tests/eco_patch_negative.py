@@ -24,13 +24,18 @@ PORTS = """  input clk;
   output [1:0] data;
 """
 
-# base: scan flops, one group of spares per corner of a 40 um square
-BASE_LOGIC = """  XOR2xp5_ASAP7_75t_R g0 (.A(a), .B(b), .Y(n0));
-  OR2x2_ASAP7_75t_R g1 (.A(b), .B(c), .Y(n1));
+# base: input buffers as the flow puts on every input, scan flops, one group of
+# spares per corner of a 40 um square
+BASE_LOGIC = """  BUFx2_ASAP7_75t_R ib_a (.A(a), .Y(a_b));
+  BUFx2_ASAP7_75t_R ib_b (.A(b), .Y(b_b));
+  BUFx2_ASAP7_75t_R ib_c (.A(c), .Y(c_b));
+  BUFx2_ASAP7_75t_R ib_hsel (.A(hsel), .Y(hsel_b));
+  XOR2xp5_ASAP7_75t_R g0 (.A(a_b), .B(b_b), .Y(n0));
+  OR2x2_ASAP7_75t_R g1 (.A(b_b), .B(c_b), .Y(n1));
   SDFHx1_ASAP7_75t_R \\r0$_DFF_P_  (.CLK(clk), .D(n0), .SE(scan_en), .SI(scan_in), .QN(r0_qn));
   SDFHx1_ASAP7_75t_R \\r1$_DFF_P_  (.CLK(clk), .D(n1), .SE(scan_en), .SI(r0_qn), .QN(r1_qn));
-  SDFHx1_ASAP7_75t_R \\out_data[0]$_DFF_P_  (.CLK(clk), .D(c), .SE(scan_en), .SI(r1_qn), .QN(d0_qn));
-  SDFHx1_ASAP7_75t_R \\out_data[1]$_DFF_P_  (.CLK(clk), .D(a), .SE(scan_en), .SI(d0_qn), .QN(d1_qn));
+  SDFHx1_ASAP7_75t_R \\out_data[0]$_DFF_P_  (.CLK(clk), .D(c_b), .SE(scan_en), .SI(r1_qn), .QN(d0_qn));
+  SDFHx1_ASAP7_75t_R \\out_data[1]$_DFF_P_  (.CLK(clk), .D(a_b), .SE(scan_en), .SI(d0_qn), .QN(d1_qn));
   INVx1_ASAP7_75t_R o0 (.A(r0_qn), .Y(q0));
   INVx1_ASAP7_75t_R o1 (.A(r1_qn), .Y(q1));
   INVx1_ASAP7_75t_R o2 (.A(d0_qn), .Y(data[0]));
@@ -74,7 +79,7 @@ HEADER = "module top (clk, scan_en, scan_in, a, b, c, hsel, q0, q1, data);\n"
 
 
 def base_case():
-    wires = ["n0", "n1", "r0_qn", "r1_qn", "d0_qn", "d1_qn"]
+    wires = ["a_b", "b_b", "c_b", "hsel_b", "n0", "n1", "r0_qn", "r1_qn", "d0_qn", "d1_qn"]
     cells = []
     places = []
     for index, (x, y) in enumerate(((2000, 2000), (40000, 2000), (2000, 40000), (40000, 40000))):
@@ -91,6 +96,7 @@ def base_case():
              ("out_data\\[0\\]$_DFF_P_", "SDFHx1_ASAP7_75t_R", 20000, 22000),
              ("out_data\\[1\\]$_DFF_P_", "SDFHx1_ASAP7_75t_R", 23000, 22000)]
     logic += [(f"o{index}", "INVx1_ASAP7_75t_R", 26000, 20000 + index * 270) for index in range(4)]
+    logic += [(f"ib_{port}", "BUFx2_ASAP7_75t_R", 17000, 20000 + index * 270) for index, port in enumerate("a b c hsel".split())]
     components = [f"    - {name} {master} + PLACED ( {x} {y} ) N ;" for name, master, x, y in logic + places]
     ports = ["clk", "scan_en", "scan_in", "a", "b", "c", "hsel", "q0", "q1", "data[0]", "data[1]"]
     pins = [f"    - {port.replace('[', chr(92) + '[').replace(']', chr(92) + ']')} + NET {port} + PLACED ( 0 {1000 + index * 1000} ) N ;"
@@ -114,9 +120,9 @@ def write(name, text):
     return path
 
 
-def run(extra):
-    command = [sys.executable, PATCH, "--top", "top", "--base-netlist", os.path.join(OUT, "base.v"),
-               "--new-netlist", os.path.join(OUT, "new.v"), "--def", os.path.join(OUT, "base.def"),
+def run(extra, base="base.v", new="new.v"):
+    command = [sys.executable, PATCH, "--top", "top", "--base-netlist", os.path.join(OUT, base),
+               "--new-netlist", os.path.join(OUT, new), "--def", os.path.join(OUT, "base.def"),
                "--liberty"] + LIBERTY + ["--keep-tied", "out_data[1:0]", "--critical", "r0", "--critical", "flag",
                                          "--late-levels", "1", "--work", os.path.join(OUT, "work")] + extra
     result = subprocess.run(command, capture_output=True, text=True)
@@ -218,6 +224,35 @@ def main():
         if not good:
             print(output)
         results.append(good)
+
+    # A later change on the first one: the patched netlist is the base, and the flag flop, a spare
+    # there, is paired by the name that the first patch gives it. out_data[0] changes again.
+    write("new2.v", new_case().replace("OR2x2_ASAP7_75t_R g3 (.A(flag), .B(c), .Y(dd0));",
+                                       "AND2x2_ASAP7_75t_R g3 (.A(flag_qn), .B(c), .Y(dd0));"))
+    first_patched = os.path.join(OUT, "patched.v")
+    os.replace(first_patched, os.path.join(OUT, "first.v"))
+    second = os.path.join(OUT, "second")
+    os.makedirs(second, exist_ok=True)
+    status, output = run(["--base-patch", patch_path, "--out", os.path.join(second, "patch.json")],
+                         base="first.v", new="new2.v")
+    good = status == 0 and "ECO PATCH PASS" in output and "0 new registers" in output and \
+        "changed endpoints: 1 " in output
+    print(f"{'ok  ' if good else 'BAD '} a second change on the first, the flag flop paired by name: "
+          f"{'proved, one endpoint changed, no new register' if good else 'failed'}")
+    if not good:
+        print(output)
+    results.append(good)
+    bad = json.loads(text)
+    bad["registers"][0]["instance"] = "spare_g9_sdf0"
+    bad_path = write("bad_base_patch.json", json.dumps(bad, indent=1))
+    status, output = run(["--base-patch", bad_path, "--out", os.path.join(second, "bad.json")],
+                         base="first.v", new="new2.v")
+    good = status == 1 and "is not in the base netlist" in output
+    print(f"{'ok  ' if good else 'BAD '} an earlier patch that names a flop the base lacks: expected a failure, "
+          f"exit {status}")
+    if not good:
+        print(output)
+    results.append(good)
 
     print(f"{results.count(True)} of {len(results)} cases as expected")
     return 0 if all(results) else 1

@@ -1,5 +1,8 @@
 # signed-off layout of both levels that the release's metal-only change is made on
 CLUSTER_BASE_COMMIT ?= 8d884c57d9c513d29603d6c007759e79c5f2e686
+# layout: the base commit's top is a new layout; change: it is a metal change
+# on a base of its own, and its make cluster-release rebuilds it
+CLUSTER_BASE_KIND ?= layout
 
 # sha256 of the base's routed DEF, top and tile
 # The DEF of the base's release run was not kept. These digests are of a
