@@ -117,10 +117,11 @@ check-targets: cluster-release
 	mkdir -p build/checks
 	python3 scripts/check_targets.py --tile-def build/sw_tile/final.def --cluster-def $(CLUSTER_RELEASE_DEF) --summary build/checks/targets.rst
 
+# on the released top: its placement is the base's, its layout the change's
 check-negative:
-	python3 tests/check_floorplan_negative.py
-	python3 tests/check_targets_negative.py
-	python3 tests/scan_shift_negative.py
+	python3 tests/check_floorplan_negative.py --cluster-def $(CLUSTER_RELEASE_PLACE_DEF)
+	python3 tests/check_targets_negative.py --cluster-def $(CLUSTER_RELEASE_DEF)
+	python3 tests/scan_shift_negative.py --cluster-netlist $(CLUSTER_RELEASE_NETLIST)
 	python3 tests/xcheck_negative.py
 	python3 tests/flat_timing_negative.py
 	python3 tests/unit_size_negative.py

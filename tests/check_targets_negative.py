@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import re
 import sys
@@ -44,12 +45,17 @@ def cut_rows(damage, count):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-def", default=TILE_DEF)
+    parser.add_argument("--cluster-def", default=CLUSTER_DEF)
+    arguments = parser.parse_args()
+    tile_def, cluster_def = arguments.tile_def, arguments.cluster_def
     results = []
-    for source in (TILE_DEF, CLUSTER_DEF):
+    for source in (tile_def, cluster_def):
         if not os.path.isfile(source):
             print(f"BAD  no routed DEF {source}")
             return 1
-    results.append(judge("clean final databases", command(TILE_DEF, CLUSTER_DEF), None))
+    results.append(judge("clean final databases", command(tile_def, cluster_def), None))
 
     cases = [
         ("tile with 45% of its RVT and LVT cells made SLVT", "tile", lambda damage: to_slvt(damage, 0.45), "slvt share"),
@@ -62,7 +68,7 @@ def main():
          lambda damage: damage.route_chain_through_tile(130, "u_tile2", 5), "scan chains"),
     ]
     for index, (name, level, change, rule) in enumerate(cases):
-        damage = Damage(TILE_DEF if level == "tile" else CLUSTER_DEF)
+        damage = Damage(tile_def if level == "tile" else cluster_def)
         try:
             change(damage)
         except Exception as error:
@@ -70,8 +76,8 @@ def main():
             results.append(False)
             continue
         path = damage.write(os.path.join(OUT, f"{level}_{index}.def"))
-        tile_def, cluster_def = (path, CLUSTER_DEF) if level == "tile" else (TILE_DEF, path)
-        results.append(judge(name, command(tile_def, cluster_def), rule))
+        first, second = (path, cluster_def) if level == "tile" else (tile_def, path)
+        results.append(judge(name, command(first, second), rule))
     print(f"{results.count(True)} of {len(results)} cases as expected")
     return 0 if all(results) else 1
 
