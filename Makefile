@@ -123,7 +123,7 @@ check-negative:
 	python3 tests/check_targets_negative.py --cluster-def $(CLUSTER_RELEASE_DEF)
 	python3 tests/scan_shift_negative.py --cluster-netlist $(CLUSTER_RELEASE_NETLIST)
 	python3 tests/xcheck_negative.py
-	python3 tests/flat_timing_negative.py
+	python3 tests/flat_timing_negative.py --options "$(FLAT_TIMING_OPTIONS)"
 	python3 tests/unit_size_negative.py
 	python3 tests/liberty_check_negative.py
 	python3 tests/eco_patch_negative.py
