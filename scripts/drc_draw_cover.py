@@ -73,15 +73,20 @@ def inside(point, boxes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--drc", required=True, help="the DRC folder of a sign-off run")
+    parser.add_argument("--drc", required=True, action="append",
+                        help="the DRC folder of a sign-off run; given again, the draws are taken together")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--nets", required=True, help="one routed net a line")
     options = parser.parse_args()
     wanted = {line.strip() for line in open(options.nets) if line.strip()}
-    boxes = windows(options.drc)
-    if not boxes:
-        print(f"DRC DRAW COVER ERROR: no window clip in {options.drc}")
-        return 1
+    boxes = []
+    for folder in options.drc:
+        found = windows(folder)
+        if not found:
+            print(f"DRC DRAW COVER ERROR: no window clip in {folder}")
+            return 1
+        boxes.extend(found)
+    distinct = {tuple(round(side, 1) for side in box) for box in boxes}
     places, cells, points, found = read_def(options.def_path, wanted)
     missing = wanted - found
     if missing:
@@ -89,7 +94,7 @@ def main():
         return 1
     in_cells = sorted(cell for cell in cells if inside(places[cell], boxes))
     in_points = [point for point in points if inside(point, boxes)]
-    print(f"windows drawn: {len(boxes)}, such as {', '.join('(%.1f %.1f %.1f %.1f)' % box for box in boxes[:2])}")
+    print(f"windows drawn: {len(boxes)}, {len(distinct)} distinct, such as {', '.join('(%.1f %.1f %.1f %.1f)' % box for box in boxes[:2])}")
     print(f"spare cells on the changed nets: {len(cells)}, {len(in_cells)} in a drawn window")
     for cell in sorted(cells - set(in_cells)):
         print(f"  outside: {cell} at {places[cell][0]:.2f} {places[cell][1]:.2f}")
