@@ -380,10 +380,10 @@ requirement was eased.
      - the trial on the placed base (run record "Release 1.2"), the
        metal-only stage's own timing of its routing, and sign-off slack of
        the changed top
-     - partly closed: after the one-gate mapping of the critical endpoints
-       the routed change meets setup at SS by 18.1 ps on its own
-       extraction. The placed trial was about 75 ps optimistic. Sign-off of
-       the changed top is pending.
+     - closed: after the one-gate mapping of the critical endpoints the
+       routed change meets setup at SS by 18.1 ps on its own extraction and
+       by 18.6 ps in sign-off of release 1.2 (c806bfb). The placed trial was
+       about 75 ps optimistic.
    * - R20
      - The kit has no 2:1 multiplexer, and the change needs about 52 cells
        rather than 42: 11 for the decode, 32 selections, an inverter and
@@ -398,8 +398,9 @@ requirement was eased.
        registers, their number set by the trial.
      - the patch record, which lists every spare used with its distances,
        and sign-off slack and frozen check of the changed top
-     - partly closed: the patch record lists every spare with its
-       distances. Sign-off of the changed top is pending.
+     - closed: the patch record lists every spare with its distances; the
+       change takes 57 spares, and release 1.2 passes sign-off's slack and
+       frozen checks (c806bfb).
    * - R21
      - Once ``rtl/`` and ``tb/`` hold the change, a checkout holds no base to
        rebuild. The released testbench was also locked, and the slave's unit
@@ -414,9 +415,11 @@ requirement was eased.
      - the release run from a clean clone, which rebuilds a base equal to
        the signed-off base (DEF compared), and the testbench diff against
        release 1.1 in run record "Release 1.2"
-     - open: the release run from a clean clone is pending. ``make
-       cluster-release`` rebuilds the base by its hash, and a shallow clone
-       stops with the reason.
+     - closed: the release run of release 1.2 in a clean clone of c806bfb
+       rebuilt the base by its hash, equal to the signed-off base by the
+       sha256 of its routed DEF at both levels; a shallow clone stops with
+       the reason. The changes of ``tb/`` are listed in run record
+       "Release 1.2".
    * - R22
      - Spare flops on the chains before the tree is built have no clock
        arrival, so the reordering of the chains by clock leaf stops on them.
@@ -430,10 +433,9 @@ requirement was eased.
      - the scan shift check on the changed top with the new flop on its
        chain, and negative cases in which a clocked spare on no chain fails
        both checks
-     - partly closed: both checks fail on the negative cases as they
-       should. The scan shift check passed on the changed top with the
-       new flop on chain 133 (556 flops, ``make scan`` at a5a9cd0); the
-       release run is pending.
+     - closed: both checks fail on the negative cases as they should, and
+       pass on release 1.2 with the new flop on chain 133 (556 flops) in its
+       release run (c806bfb).
    * - R23
      - After a one-cycle ``hresetn`` a word left in the ring can reach the
        tail at the first edge R with ``hresetn`` high. An identification read
@@ -456,9 +458,9 @@ requirement was eased.
        in the metal-only stage that uses free spares only, on the changed
        net with the most setup slack, and stops when none is free.
      - the stage's timing report, and sign-off hold of the changed top
-     - partly closed: with 5 delay spares every changed endpoint meets hold
-       at FF by 11.2 ps or more in the stage's report. Sign-off of the
-       changed top is pending.
+     - closed: with 5 delay spares every changed endpoint meets hold at FF
+       by 11.2 ps or more in the stage's report, and release 1.2 meets hold
+       at FF by 5.5 ps in sign-off (c806bfb), on a path of the base.
 
 R24 was not raised by the review. The first run of the metal-only stage on
 the routed base found it.

@@ -944,8 +944,8 @@ the tile's ring edge (A+2+t). A write takes effect at that edge.
 
 The whole word reads 0x53571200 in release 1.2. It is a constant and no reset
 changes it. Each bit of the metal revision is driven from a tie cell in the
-layout (TIEHI for 1, TIELO for 0). A later change made in metal alone moves
-the bits that change onto the other kind of tie cell and so raises the
+layout (TIEHI for 1, TIELO for 0). A later change made in metal alone drives
+the bits that change from the other kind of tie cell and so raises the
 revision by one, without new base layers. The design code and the release
 stay fixed.
 

@@ -408,3 +408,40 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.2, release-1.2-change
+   * - release 1.2, from a clean clone, first run
+     - 467318f
+     - sw_tile and sw_cluster (the metal change on the rebuilt base)
+     - whole sign-off of both levels under the release bars, SIGNOFF PASS;
+       own checks pass; make check-negative stopped on its inputs (fixed at
+       aca0bd3 and c806bfb)
+     - +18.6
+     - 0
+     - +5.5
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2
+   * - release 1.2, from a clean clone
+     - c806bfb
+     - sw_tile and sw_cluster (the metal change on the rebuilt base)
+     - whole sign-off of both levels under the release bars, SIGNOFF PASS;
+       own checks, make handoff, make check-negative and make model pass
+     - +18.6
+     - 0
+     - +5.5
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2
+   * - metal revision 1 on release 1.2 (trial, not committed as a release)
+     - a4c7a7b with the revision raised and release 1.2 as the base
+     - sw_cluster
+     - metal change routed (7 nets); frozen, equiv, slack, electrical,
+       routing and lvs pass
+     - +18.6
+     - 0
+     - +5.5
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2

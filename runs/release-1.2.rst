@@ -11,6 +11,157 @@ function of release 1.1. The identification register is in ``rtl/`` and
 routed top with the metal change, which ``make cluster-release`` builds from
 a clone of the base commit.
 
+Release 1.2 is commit c806bfb.
+
+The release run
+---------------
+
+The top's record was renewed first for the changed top (3a1d5b7): a whole
+sign-off of the tile (``SIGNOFF PASS sw_tile``, record 19 of 19, 15 min),
+then ``signoff run --only
+slack,size,placement,routing,power,sdc,exceptions,constrained --record`` on
+the top (9 min), which wrote 13 figures: setup +18.6 ps at SS, hold +5.5 ps
+at FF, 190.72 mW with the eight tiles, 21,045 synthesized cells, 43,368
+timed endpoints, 423,830 um of wire. At 467318f ``make cluster-release``
+also checks the rebuilt base against committed sha256 digests of its routed
+DEF (``base-def-check``). The DEF of the base's own release run was not
+kept, so the digests are of a rebuild of 8d884c5 from nothing at 9927714; a
+sign-off of that rebuild (``--only slack,placement,routing,size``) gave the
+base's record to the last digit: setup +62.207 ps at SS, hold +4.578 ps at
+FF, 423,431 um of wire, 4,672.67 um2 of cells, 21,016 synthesized cells.
+With a wrong and with an empty digest the check stops the build.
+
+Then one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
+c806bfb with an empty build folder, on 15 cores with other runs beside it,
+built the tile, the base top in its own clone of 8d884c5 and the metal
+change from nothing, and signed both levels off in 1 h 13 min 39 s. ``make
+handoff`` (1 min 9 s), ``make check-negative`` (2 min 43 s) and ``make
+model`` (34 s) followed on the same build and passed:
+
+::
+
+   base: build/base/checkout/build/sw_cluster/final.def equal to the signed-off base (sha256 f3258c1298cfd2246a20050aca41b3dfd27bb3816d3ebe2131d1e7a6f347651f)
+   base: build/base/checkout/build/sw_tile/final.def equal to the signed-off base (sha256 aab78347849909f8ac33d9c57dd13cfd2fe35224e9bbcfbbb4bc13ca0a0d8e10)
+   base: tile final.def equal to that of commit 8d884c57d9c513d29603d6c007759e79c5f2e686
+   PASS  drc          3 of 3 items passed, 794 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sw_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  lvs          7 of 7 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 3391 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sw_cluster: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: cells_added=2 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=125
+
+The frozen check's items (base layers, ports, pins, pin order, outline) each
+report 0 changes against the rebuilt base; ``cells_added`` is the two TIEHI
+spares traced below. The changed top's DEF (sha256 29d9fd77...862a1d) is
+the same file byte for byte as those of the record's build, of the first
+release run at 467318f and of ``make cluster-release`` at a4c7a7b, and the
+sign-off figures of the two release runs are equal but for simulation
+times. The own checks of the run all passed:
+
+::
+
+   PASS  scan chains        sw_cluster: 12 of 12 chains, 544 to 556 flops, 6650 of 6650 scan flops, 128 of 128 tile chains in their own tile
+   PASS  slvt share         all levels: 7710 of 273263 cells, 2.8%
+   PASS  tile utilization   start 45.87%, final 48.38% of 22104 um2 core
+   SCAN SHIFT PASS: sw_tile, 16 of 16 chains pass
+   SCAN SHIFT PASS: sw_cluster, 140 of 140 chains pass
+   XCHECK PASS
+   mode corner   setup WNS  setup TNS   hold WNS   hold TNS  verdict
+   func slow          18.5        0.0       27.5        0.0  ok
+   func fast         214.7        0.0        5.6        0.0  ok
+   shift slow        954.7        0.0       27.5        0.0  ok
+   shift fast        979.3        0.0        5.6        0.0  ok
+   FLAT TIMING PASS: 4 sessions, 0 problems
+   LIBERTY CHECK PASS: 216 arcs at 3 corners, the largest difference 1.0 ps (tolerance 2.0 ps), 0 arcs waived
+   make check-negative: floorplan 18 of 18, targets 6 of 6, scan shift 5 passed, four-state 2 passed,
+     flat timing 2 passed, unit size both damaged netlists failed as expected, Liberty 5 of 5, patch 9 of 9
+   make model: link, hop, hop-depth3 and hop-depth5 pass; hop-depth3-rate gives its expected counterexample
+
+A first release run at 467318f gave the same verdicts and figures
+(1 h 16 min 17 s) and its ``make handoff`` and ``make model`` passed, but
+its ``make check-negative`` stopped on the inputs of its tests; the tests
+were fixed at aca0bd3 and c806bfb, with the patch engine's support for a
+later change at a4c7a7b between them (section Not run and open).
+
+Against release 1.1 and the base (sign-off figures of each release run;
+cells counted with taps, fill and macros left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (41ac351)
+     - Base (8d884c5)
+     - Release 1.2 (c806bfb)
+   * - placed cells in the tile, spares included
+     - 30,113
+     - 30,288, 451 spares
+     - 30,288, 451 spares, all free
+   * - placed cells in the top, spares included
+     - 30,397
+     - 30,959, 617 spares
+     - 30,959, 617 spares: 57 used for logic, 5 for hold, 555 free
+   * - tile utilization, routed (sign-off placement check)
+     - 48.2%
+     - 48.8%
+     - 48.8%
+   * - hold cells in the top
+     - 889
+     - 1,056
+     - 1,056, and 5 spare HB4xp67 that the change uses for hold
+   * - tile, setup SS / FF, hold SS / FF (func)
+     - +5.9 / +117.5, +15.2 / +4.7 ps
+     - +10.3 / +123.1, +18.8 / +8.2 ps
+     - +10.3 / +123.1, +18.8 / +8.2 ps
+   * - top, setup SS / FF, hold SS / FF (func)
+     - +24.4 / +235.0, +35.8 / +3.0 ps
+     - +62.2 / +243.5, +30.4 / +4.6 ps
+     - +18.6 / +214.8, +30.9 / +5.5 ps
+   * - flat timing, setup SS / FF, hold SS / FF
+     - +24.5 / not recorded, not recorded / +3.0 ps
+     - +32.1 / +243.4, +27.5 / +4.7 ps
+     - +18.5 / +214.7, +27.5 / +5.6 ps
+   * - scan shift mode, setup at SS, tile / top
+     - +4.67 / +0.95 ns
+     - +4.67 / +0.95 ns
+     - +4.67 / +0.95 ns
+   * - port registers from the mean clock arrival, tile / top
+     - 7.2 / 19.4 ps
+     - 27.5 / 13.9 ps
+     - 27.5 / 13.9 ps
+   * - tile power at TT, of it leakage
+     - 21.63 mW, 2.090 mW
+     - 21.94 mW, 2.085 mW
+     - 21.94 mW, 2.085 mW
+   * - cluster power at TT, with the eight tiles
+     - 188.29 mW
+     - 190.72 mW
+     - 190.72 mW
+   * - static drop, tile worst rail / top worst rail
+     - 0.223% / 1.87%
+     - 0.179% / 1.90%
+     - 0.179% / 1.90%
+   * - DRC, drawn windows
+     - clean, 51 of 255 tile and 533 of 2,664 top windows
+     - clean, the same draw
+     - clean, the same draw
+   * - frozen check of the top against the base
+     - none
+     - none
+     - 0 changes in base layers, ports, pins, pin order and outline;
+       cells_added 2, removed 0, resized 0, moved 0; 125 nets routed
+
+The tile of the release is the base's tile, the same DEF byte for byte, so
+its figures are the base's. The top lost 43.6 ps of setup at SS to the
+change: the worst path now runs from ``haddr[3]`` through the base's decode
+and one spare AO22 into ``hresp`` (review finding R19).
+
 Spare cells
 -----------
 
@@ -397,10 +548,18 @@ at 3146472 (the same files as a5a9cd0 for the layout):
             setup_slack_func_SS_ns=0.018628 hold_slack_func_FF_ns=0.005524 port_skew_ns=0.013933
 
 Every item of the frozen check reports 0 changes (base layers, ports, pins,
-pin order and outline). Its figure ``cells_added`` reads 2 all the same;
-both netlists hold the same 199,926 instances, and the two are most likely
-the two TIEHI spares, whose outputs were open in the base. This was not
-traced further. The scan shift check on the changed top (``make scan``)
+pin order and outline). Its figure ``cells_added`` reads 2 all the same.
+Traced at 9927714 with ``--only frozen`` on a rebuild of the change: the
+two are the TIEHI spares ``spare_response03_tiehi_0`` and
+``spare_data03_tiehi_0``. In the base neither has any pin connected, so the
+netlist that the check writes of the base lists them with an empty port
+list; the change takes each one's output as a constant 1 for a patched
+gate, and in the changed top's netlist each has that one connection. Both
+netlists hold the same instance names, and the COMPONENTS of the base's DEF and of the changed
+top's DEF are the same 206,577 entries with the same master, place and
+orientation (compared by a short script, not committed). No cell was added.
+
+The scan shift check on the changed top (``make scan``)
 passed with the new flop on its chain: 140 of 140 chains, the longest 556
 flops, 741 spare flops left out.
 
@@ -489,16 +648,111 @@ The times are wall clock on 15 cores, with other runs beside them.
      - 5dc53e7, cbf68ef and 13a79d1
      - passed each time
      - 13 min 51 s, 13 min 5 s and 12 min 56 s
+   * - ``make tile-final tile-views``, then ``make signoff-tile
+       cluster-release``, on a new machine from nothing
+     - 9927714
+     - ``SIGNOFF PASS sw_tile`` (record 19 of 19); the change made again,
+       the same DEF as the release run's
+     - 19 min
+   * - ``signoff run --only frozen`` of the changed top
+     - 9927714
+     - frozen 5 of 5; ``cells_added=2`` traced to two TIEHI spares
+     - 3 min
+   * - ``signoff run --only slack,placement,routing,size`` on the rebuilt
+       base, in its clone
+     - 8d884c5, rebuilt at 9927714
+     - the base's record figures to the last digit
+     - 7 min
+   * - ``signoff run --only
+       slack,size,placement,routing,power,sdc,exceptions,constrained
+       --record`` of the changed top
+     - 9927714, committed as 3a1d5b7
+     - 13 figures written
+     - 9 min
+   * - ``make signoff SIGNOFF_ARGS=--release``, then ``make handoff``,
+       ``make check-negative``, ``make model``
+     - a clean clone of 467318f, empty build folder
+     - ``SIGNOFF PASS sw_tile``; ``SIGNOFF PASS sw_cluster``; every own
+       check passed; ``LIBERTY CHECK PASS`` (216 arcs, 1.0 ps at most);
+       check-negative stopped at the floorplan test's inputs; model failed
+       (no ``rumur``), then passed once installed
+     - 1 h 16 min 17 s; 83 s; 15 s; 38 s
+   * - ``make check-negative`` on the build of that run, with the tests of
+       c806bfb
+     - c806bfb files, 467318f build
+     - every test as expected: floorplan 18, targets 6, scan 5, four-state 2,
+       flat timing 2, unit size 2, Liberty 5, patch 9
+     - 4 min 13 s
+   * - ``make cluster-eco-equiv`` without and with the reset
+     - 9927714 build, 314b0db and 722a462
+     - INCONCLUSIVE (exit 2) without, for the changed top and for the base's
+       routed top; EQUIVALENT (exit 0) with it; the base's routed netlist
+       against the new RTL NOT-EQUIVALENT (exit 1)
+     - 7 min 29 s, 7 min, 7 min, 1.5 min
+   * - ``make cluster-release`` with release 1.2 as the base and the metal
+       revision raised to 1, then ``signoff run --only
+       frozen,equiv,slack,routing,electrical,lvs``
+     - a scratch clone with the files of a4c7a7b
+     - first two tries failed (the earlier change's flop was not paired, and
+       the outputs of used spares were not cut points); with both fixed: 2
+       spares, 7 nets, 6 checks pass, frozen ``cells_added=0``
+     - 18 min with the nested bases, then 2 min 41 s; 10 min
+   * - ``make cluster-release``
+     - a4c7a7b
+     - the same DEF as the release run of 467318f (sha256 29d9fd77...)
+     - 3 min
+   * - ``make signoff SIGNOFF_ARGS=--release``, then ``make handoff``,
+       ``make check-negative``, ``make model``
+     - a clean clone of c806bfb, empty build folder: the release run
+     - ``SIGNOFF PASS sw_tile``; ``SIGNOFF PASS sw_cluster``; every own
+       check passed; ``LIBERTY CHECK PASS``; every negative test as
+       expected; every model as expected
+     - 1 h 13 min 39 s; 1 min 9 s; 2 min 43 s; 34 s
+   * - ``.ci/run`` with an empty HOME, in a clean clone
+     - c806bfb
+     - passed
+     - 8 min 10 s, beside the release run's DRC
+   * - ``signoff run --only drc --seed 1`` on the release build
+     - 467318f build
+     - ``PASS  drc 3 of 3 items passed``, 533 windows, 813 distinct with the
+       first draw
+     - 66 min
+   * - ``scripts/drc_draw_cover.py`` on the clips of the release run and of
+       that draw
+     - 467318f build
+     - 144 of 153 spare cells on the changed nets and 3,448 of 4,074 route
+       points in a drawn window; seen to stop on a folder with no clip
+     - under a minute
 
-Not run
--------
+Not run and open
+----------------
 
-- The release run of release 1.2: one ``make signoff
-  SIGNOFF_ARGS=--release`` from a clean clone that builds the tile, the base
-  top and the change, with ``make handoff``, ``make check-negative`` and
-  ``make model`` on the same commit. The changed top has therefore not had
-  its DRC deck, power, IR, gate simulation or record checks.
-- Whether the drawn DRC windows of the top cover the spares that the change
-  uses was not checked.
+- The hold cells of the top miss the aim of fewer than 1,000 (1,056, above).
+- The DRC deck's draw of the top holds 533 of its 2,664 windows. Read with
+  ``scripts/drc_draw_cover.py`` on the release run's clips, the draw holds
+  144 of the 153 spare cells on the changed nets (the cells of the change
+  and the other cells of their groups, tied to the changed tie nets) and
+  3,426 of the 4,074 route points of the 125 nets. The group
+  ``spare_data00``, which holds the selections of ``hrdata[2]`` and
+  ``hrdata[4]`` and the select buffer of the change, lies outside it. A
+  second draw on the same build (``--seed 1``) was clean as well; its 533
+  windows share 253 with the first, so the two hold 813 distinct windows of
+  2,664, and together 144 of the 153 cells and 3,448 of the 4,074 route
+  points. ``spare_data00`` lies outside both. A third draw (``--seed 2``)
+  was stopped to free the cores for the second release run.
 - The patch search proves its cones with ABC; eqcheck was not tried for that
-  step. The finished change is proved by sign-off's equivalence check.
+  step. The finished change is proved by sign-off's equivalence check and by
+  ``make cluster-eco-equiv`` from a reset; from an arbitrary start state the
+  equivalence tool gives no answer on the routed top, base and change alike.
+- The first release run (467318f) did not pass ``make check-negative``: the
+  negative tests of the floorplan, targets, scan and flat timing checks read
+  the files of a fresh top layout, which a release build does not make, and
+  the patch's negative test had failed its own small case since a5a9cd0 (its
+  base had no input buffers, and the rule on port nets then found no cut
+  point). This run record's earlier line that the patch test passed 7 of 7
+  at 3146472 could not be reproduced. Both were fixed (aca0bd3, c806bfb,
+  a4c7a7b) before the release run of c806bfb.
+- ``make model`` first failed in the release clone of 467318f because this
+  machine had no ``rumur``; installed from Debian, it passed.
+- A chain of more than two metal changes is not provided for: the base's
+  placement is looked up one clone deep.

@@ -18,37 +18,30 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2 is under way and not yet released; release 1.1 (commit 41ac351)
-stays the signed-off release. Release 1.2 adds spare cells to both levels and
-makes one functional change on them in metal only: an identification
-register at index 0x3F of every tile window, answered by the AHB-Lite slave.
+Release 1.2 is commit c806bfb. It adds spare cells to both levels and makes
+one functional change on them in metal only: an identification register at
+index 0x3F of every tile window, answered by the AHB-Lite slave. Release 1.1
+(commit 41ac351) and 1.0 stay buildable from their commits, and their records
+are [runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 - The base with spare cells is commit 8d884c5, with the function of release
-  1.1. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it, built
-  from nothing, gave SIGNOFF PASS for `sw_tile` and `sw_cluster` in 2 h 10 min.
-  Every own check passed but the flat timing, whose script stopped on the
-  tied clocks of the spare flops; fixed at d0f4fec and run again on the same
-  sign-off outputs, it passed. Its record against release 1.1 is in
-  [runs/release-1.2.rst](runs/release-1.2.rst).
-- The identification register is in `rtl/` and `tb/` from commit 7254f96.
-  Its bench run `+test=ident` passes at both levels and fails on the RTL of
-  release 1.1; coverage stays at 100% of lines and branches and every drawn
-  mutant is caught at both levels.
-- `make cluster-release` rebuilds the base from its commit in a clone and
-  makes the change on its spare cells: 57 spares for the logic and 5 spare
-  delay cells for hold, 125 nets routed with every other wire held, setup
-  +18.1 ps at SS and hold +4.3 ps at FF on the stage's own extraction. A
-  partial sign-off of the changed top at 3146472 passed every check it ran,
-  the frozen check (base layers, ports, pins, pin order and outline against
-  the base) and the equivalence with the new RTL's synthesis among them.
-  `make handoff` built and read back every view of the changed top, and its
-  timing model held the routed port arcs within 1.0 ps at three corners
-  (ab64458). The whole release run of both levels from one commit has not
-  been run.
-
-The records of release 1.1 and 1.0 stay in
-[runs/release-1.1.rst](runs/release-1.1.rst) and
-[runs/release-1.0.rst](runs/release-1.0.rst).
+  1.1, signed off at both levels under the release bars from a clean clone.
+- `make signoff SIGNOFF_ARGS=--release` in a clean clone of c806bfb built the
+  tile, the base top in its own clone of 8d884c5 (equal to the signed-off
+  base by sha256 of its routed DEF) and the metal change from nothing, and
+  gave SIGNOFF PASS for `sw_tile` and for the changed `sw_cluster`, whose
+  frozen check reports 0 changes against the base in base layers, ports,
+  pins, pin order and outline. Every own check passed. `make handoff`,
+  `make check-negative` and `make model` passed on the same build. The
+  record is [runs/release-1.2.rst](runs/release-1.2.rst).
+- The identification register's bench run `+test=ident` passes at both
+  levels and fails on the RTL of release 1.1; coverage stays at 100% of lines
+  and branches and every drawn mutant is caught at both levels.
+- A later metal change can take release 1.2 as its base
+  (`CLUSTER_BASE_KIND=change`); the change to metal revision 1 was made that
+  way as a trial (2 spares, 7 nets, frozen check 0 cells added), and is not
+  part of the release.
 
 Closed: the full-size RTL and its twelve-run testbench, with 100% line and
 branch coverage and every mutant caught at both levels, the identification
@@ -58,31 +51,27 @@ designed floorplan, within the outline goals, with spare cells at both
 levels; the top's clock structure, a trunk to the tile pins and a register
 tree balanced against the tile's insertion delay; a routed repair stage that
 routes only what it changed and times its own routing; threshold recovery in
-the routed tile; the whole sign-off of both levels of the base; the metal
-change of the top, made by script on the base's spare cells with only its
-own nets routed, frozen against the base and proved equal to the new RTL;
-the project's own checks of the floorplan, targets, scan chains, four-state
-run and flat timing; design review findings R1 to R18 and R23, and C1 and C2
-of the review of the clock structure as built (doc/design_review.rst); the
-hand-off views built and read back by `make handoff`, on the changed top.
+the routed tile; the whole sign-off of both levels of the base and of release
+1.2; the metal change of the top, made by script on the base's spare cells
+with only its own nets routed, frozen against the base and proved equal to
+the new RTL by sign-off and, from a reset, by the equivalence tool (`make
+cluster-eco-equiv`); the project's own checks of the floorplan, targets,
+scan chains, four-state run and flat timing, each with its negative test;
+design review findings R1 to R24, and C1 and C2 of the review of the clock
+structure as built (doc/design_review.rst); the hand-off views built and
+read back by `make handoff`, on the changed top.
 
 Open, with nothing in `signoff/pending`:
 
-- The release run of release 1.2 (one `make signoff SIGNOFF_ARGS=--release`
-  from a clean clone that builds the tile, the base top and the change, and
-  `make handoff`, `make check-negative` and `make model` on that commit) has
-  not been run. Review findings R19 to R22 and R24 close with it.
-- The top's hold cells miss the aim of fewer than 1,000 in the base: 1,056,
-  of which 641 are delay cells that the port budgets need (889 at release
-  1.1). The register tree that the builder makes moves with small placement
-  changes, and the lead of the top's registers then differs between SS and
-  FF by 15 to 45 ps against 4 ps at release 1.1. Three kinds of attempt are
-  recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
+- The top's hold cells miss the aim of fewer than 1,000: 1,056 in the base
+  and in release 1.2, of which 641 are delay cells that the port budgets need
+  (889 at release 1.1). The register tree that the builder makes moves with
+  small placement changes, and the lead of the top's registers then differs
+  between SS and FF by 15 to 45 ps against 4 ps at release 1.1. Three kinds
+  of attempt are recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
 - The change was first tried on the placed base, whose timing proved about
   75 ps optimistic against the routed change; the routed change is the
   measure.
-- A later metal change on the layout of release 1.2 is not yet supported by
-  the build: the base clone builds a fresh layout of its commit.
 - The lead of the top's registers over the tiles' cannot be set apart at SS
   and FF with buffers, and the tile's insertion delay is measured at one
   fixed trunk slew per corner (review finding C3).
@@ -93,39 +82,55 @@ Open, with nothing in `signoff/pending`:
   mutant in a write generator, cannot be shown by any legal input. Sign-off
   has drawn neither.
 - The top's DRC deck runs on a draw of 533 of 2,664 of the die's windows of
-  10 um, so the rest of the top was not checked by it.
+  10 um. The draw holds 144 of the 153 spare cells on the changed nets and
+  3,426 of their 4,074 route points; the data group that holds the
+  selections of `hrdata[2]` and `hrdata[4]` and a select buffer (three cells
+  of the change) lies outside it. A second draw is listed in the release
+  record.
+- The equivalence tool gives no answer on the routed top from an arbitrary
+  start state, for the base and the changed top alike; it proves the changed
+  top from a reset of both domains.
+- The patch engine proves its cones with ABC; the equivalence tool was not
+  tried for that step.
+- The requirements describe a metal-only change as a patch in `eco/`
+  applied to a copy of the frozen RTL with its own sign-off configuration.
+  This release keeps the new function in `rtl/` and `tb/` and rebuilds the
+  base from its commit by hash, with the `[frozen]` table in the top's
+  sign-off configuration (review finding R21).
 
 ## Targets and results
 
-Figures of release 1.2 so far: the base's sign-off at commit 8d884c5, and
-the changed top where the run column names it. The release 1.1 figures are in
-its record.
+Figures of release 1.2, from its release run at commit c806bfb (`make
+signoff SIGNOFF_ARGS=--release` and the commands after it in a clean clone)
+unless the run column names another. The tile of release 1.2 is the base's,
+the same DEF byte for byte. The base's figures and those of release 1.1 are
+in [runs/release-1.2.rst](runs/release-1.2.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +10.3 ps at SS, hold +8.2 ps at FF; base top: setup +62.2 ps at SS, hold +4.6 ps at FF; changed top: setup +18.6 ps at SS, hold +5.5 ps at FF; flat (base): setup +32.1 ps at SS, hold +4.7 ps at FF on both levels' sign-off extractions | sign-off of each level at 8d884c5, the flat timing of its `make signoff`; the changed top's partial sign-off at 3146472 |
-| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; base top +0.95 ns, changed top +0.95 ns at SS | sign-off at 8d884c5, partial sign-off at 3146472 |
-| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 556 with the identification flop; all 140 flush, 741 spare flops left out | `make scan` on the changed top at a5a9cd0, `scripts/check_floorplan.py` |
-| south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster |
-| AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster |
-| port registers against the mean clock arrival | 50 ps | tile 27.5 ps, base top 13.9 ps, changed top 13.9 ps at SS | sign-off clocks check |
-| SLVT share | at most 35% of cells | tile 3.1%, base top 0.7%, all levels 2.8% | `scripts/check_targets.py` at 8d884c5 |
-| tile utilization | 46% at the start | 45.87% at the floorplan, 48.38% routed | `scripts/check_targets.py` at 8d884c5 |
-| channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` |
-| routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check |
-| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.179% worst rail; base top: 1.90% worst rail | sign-off ir check at 8d884c5 |
-| outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check |
-| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,016 (base) and 21,045 (new RTL) | sign-off size check, synthesis |
-| hold cells in the top | fewer than 1,000 | missed: 1,056 in the base, 415 from the repair and 641 delay cells on the data inputs and `hresetn` (889 at release 1.1) | `make cluster-cell-report` on the base of 8d884c5 |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +10.3 ps at SS, hold +8.2 ps at FF; top: setup +18.6 ps at SS, hold +5.5 ps at FF; flat: setup +18.5 ps at SS, hold +5.6 ps at FF on both levels' sign-off extractions | sign-off of each level, flat timing of the run, at c806bfb |
+| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; top +0.95 ns at SS | sign-off at c806bfb |
+| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 556 with the identification flop; all 140 flush, 741 spare flops left out | `make scan` and `scripts/check_floorplan.py` in the run at c806bfb |
+| south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster at c806bfb |
+| AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster at c806bfb |
+| port registers against the mean clock arrival | 50 ps | tile 27.5 ps, top 13.9 ps at SS | sign-off clocks check at c806bfb |
+| SLVT share | at most 35% of cells | tile 3.1%, top 0.7%, all levels 2.8% | `scripts/check_targets.py` at c806bfb |
+| tile utilization | 46% at the start | 45.87% at the floorplan, 48.38% routed | `scripts/check_targets.py` at c806bfb |
+| channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` at c806bfb |
+| routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check at c806bfb |
+| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.179% worst rail; top: 1.90% worst rail | sign-off ir check at c806bfb |
+| outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check at c806bfb |
+| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,045 | sign-off size check at c806bfb |
+| hold cells in the top | fewer than 1,000 | missed: 1,056, 415 from the repair and 641 delay cells on the data inputs and `hresetn` (889 at release 1.1); the change uses 5 spare delay cells besides | `make cluster-cell-report` on the base of 8d884c5 |
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles, checked at the egress edge ([runs/memory-change.rst](runs/memory-change.rst)) | bench `r1_read_latency` |
-| edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload` |
-| slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload` |
-| read cycle at SS | positive slack | 521.0 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py`, on the tile of 8d884c5 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| power, workload | none stated | tile 21.94 mW (6.83 mW in the macros, 2.085 mW of leakage); cluster 190.72 mW (base) | sign-off power check at 8d884c5 |
-| spare cells | about 1.5% of each level's placed cells | tile 451 of 30,288 (1.5%); top 617 of 30,959 (2.0%, 1.5% on the grid) | `flow/common/spares.tcl` at 8d884c5 |
-| metal-only change | no cell added, removed, moved or resized, fill unchanged | frozen: 0 changes in base layers, ports, pins, pin order and outline; 125 nets routed; equivalent to the new RTL's synthesis | partial sign-off of the changed top at 3146472 |
-| identification register | read OKAY with one wait state, write ERROR | run `+test=ident` passes at both levels, fails on the RTL of release 1.1 | sign-off function checks, CI at cbf68ef |
+| edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload`, sign-off at c806bfb |
+| slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload`, sign-off at c806bfb |
+| read cycle at SS | positive slack | 521.0 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py`, at c806bfb |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check at c806bfb |
+| power, workload | none stated | tile 21.94 mW (6.83 mW in the macros, 2.085 mW of leakage); cluster 190.72 mW | sign-off power check at c806bfb |
+| spare cells | about 1.5% of each level's placed cells | tile 451 of 30,288 (1.5%), all free; top 617 of 30,959 (2.0%, 1.5% on the grid), 555 free | `flow/common/spares.tcl` at 8d884c5, the change's patch at c806bfb |
+| metal-only change | no cell added, removed, moved or resized, fill unchanged | frozen: 0 changes in base layers, ports, pins, pin order and outline, 0 removed, resized or moved, `cells_added` 2 (two TIEHI spares that had no connection in the base); 125 nets routed; equivalent to the new RTL's synthesis | sign-off frozen and equiv checks at c806bfb |
+| identification register | read OKAY with one wait state, write ERROR | run `+test=ident` passes at both levels, fails on the RTL of release 1.1 | sign-off bench check at c806bfb |
 
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
@@ -181,8 +186,9 @@ The project needs these tools on the path:
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the Murphi models of the link protocol and the hop pipeline |
 | `make all` | the released cluster: the tile from RTL to GDS, and the top as the base's routed top with the metal-only change (`make cluster-release`) |
-| `make cluster-release` | the base rebuilt by `make cluster-base` in a clone at `CLUSTER_BASE_COMMIT` (set in `flow/sw_cluster/base.mk`), the tile compared with the base's, and the change for this checkout's RTL made on the base's spare cells in `build/sw_cluster_eco` |
+| `make cluster-release` | the base rebuilt by `make cluster-base` in a clone at `CLUSTER_BASE_COMMIT` (set in `flow/sw_cluster/base.mk` with the kind of base and the sha256 of its routed DEF), the tile and the base compared with the signed-off ones, and the change for this checkout's RTL made on the base's spare cells in `build/sw_cluster_eco` |
 | `make cluster` | a new layout of the top from its synthesis, as for a new base |
+| `make cluster-eco-equiv` | the changed top's routed netlist, spares and scan included, proved equal to this checkout's RTL from a reset of both domains by the equivalence tool |
 | `make signoff` | the tile and the released top from a clean checkout, sign-off of each, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
 | `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the tile flow's and the change's netlists and extractions, and within `make signoff` those of both levels' sign-off) |
 | `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the released top at each corner |
@@ -195,8 +201,8 @@ a link to a larger disk.
 
 `.ci/run` installs the Debian packages that the checks use, runs `make ci`
 with the HOME it is given, and stops at once when the checkout or `/tmp` has
-less than 4 GB free. On 15 cores it passed in 12 min 56 s with an empty
-HOME in a clean checkout of 13a79d1. `make cluster-release` needs the repository's
+less than 4 GB free. On 15 cores it passed in 8 min 10 s with an empty
+HOME in a clean checkout of c806bfb, beside another run. `make cluster-release` needs the repository's
 history back to the base commit, and about 3 GB more under `build/base`.
 
 ## Layout of the repository
