@@ -22,7 +22,7 @@ then ``signoff run --only
 slack,size,placement,routing,power,sdc,exceptions,constrained --record`` on
 the top (9 min), which wrote 13 figures: setup +18.6 ps at SS, hold +5.5 ps
 at FF, 190.72 mW with the eight tiles, 21,045 synthesized cells, 43,368
-timed endpoints, 423,830 um of wire. At 467318f ``make cluster-release``
+timed endpoints, 423,830 um of wire. From 467318f on, ``make cluster-release``
 also checks the rebuilt base against committed sha256 digests of its routed
 DEF (``base-def-check``). The DEF of the base's own release run was not
 kept, so the digests are of a rebuild of 8d884c5 from nothing at 9927714; a
@@ -740,7 +740,7 @@ Not run and open
   2,664, and together 144 of the 153 cells and 3,448 of the 4,074 route
   points. ``spare_data00`` lies outside both. A third draw (``--seed 2``)
   was stopped to free the cores for the second release run.
-- The patch search proves its cones with ABC; eqcheck was not tried for that
+- The patch search proves its cones with ABC; the equivalence tool was not tried for that
   step. The finished change is proved by sign-off's equivalence check and by
   ``make cluster-eco-equiv`` from a reset; from an arbitrary start state the
   equivalence tool gives no answer on the routed top, base and change alike.
