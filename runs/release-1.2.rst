@@ -717,8 +717,13 @@ The times are wall clock on 15 cores, with other runs beside them.
      - ``PASS  drc 3 of 3 items passed``, 533 windows, 813 distinct with the
        first draw
      - 66 min
+   * - ``signoff run --only drc --seed 2`` and ``--seed 3``, side by side
+     - the release build of c806bfb
+     - both ``PASS  drc 3 of 3 items passed``; 1,212 distinct windows in the
+       four draws
+     - 58 min each
    * - ``scripts/drc_draw_cover.py`` on the clips of the release run and of
-       that draw
+       the other draws
      - 467318f build
      - 144 of 153 spare cells on the changed nets and 3,448 of 4,074 route
        points in a drawn window; seen to stop on a folder with no clip
@@ -738,8 +743,11 @@ Not run and open
   second draw on the same build (``--seed 1``) was clean as well; its 533
   windows share 253 with the first, so the two hold 813 distinct windows of
   2,664, and together 144 of the 153 cells and 3,448 of the 4,074 route
-  points. ``spare_data00`` lies outside both. A third draw (``--seed 2``)
-  was stopped to free the cores for the second release run.
+  points. ``spare_data00`` lies outside both. Two more draws on the build of
+  the release run of c806bfb (``--seed 2`` and ``--seed 3``) were clean; the
+  four draws hold 1,212 distinct windows of 2,664, and still 144 of the
+  cells, 3,448 of the route points, and not ``spare_data00``. The rest of
+  the top, 1,452 windows, has not been checked by the deck.
 - The patch search proves its cones with ABC; the equivalence tool was not tried for that
   step. The finished change is proved by sign-off's equivalence check and by
   ``make cluster-eco-equiv`` from a reset; from an arbitrary start state the

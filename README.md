@@ -85,8 +85,9 @@ Open, with nothing in `signoff/pending`:
   10 um. The draw holds 144 of the 153 spare cells on the changed nets and
   3,426 of their 4,074 route points; the data group that holds the
   selections of `hrdata[2]` and `hrdata[4]` and a select buffer (three cells
-  of the change) lies outside it. A second draw is listed in the release
-  record.
+  of the change) lies outside it. Three more draws (`--seed 1` to `3`)
+  were clean; the four hold 1,212 distinct windows, and none holds that
+  group.
 - The equivalence tool gives no answer on the routed top from an arbitrary
   start state, for the base and the changed top alike; it proves the changed
   top from a reset of both domains.
