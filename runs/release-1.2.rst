@@ -709,9 +709,9 @@ The times are wall clock on 15 cores, with other runs beside them.
        expected; every model as expected
      - 1 h 13 min 39 s; 1 min 9 s; 2 min 43 s; 34 s
    * - ``.ci/run`` with an empty HOME, in a clean clone
-     - c806bfb
-     - passed
-     - 8 min 10 s, beside the release run's DRC
+     - c806bfb, then ebed968
+     - passed each time
+     - 8 min 10 s beside the release run's DRC, 8 min 6 s alone
    * - ``signoff run --only drc --seed 1`` on the release build
      - 467318f build
      - ``PASS  drc 3 of 3 items passed``, 533 windows, 813 distinct with the

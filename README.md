@@ -202,8 +202,9 @@ a link to a larger disk.
 
 `.ci/run` installs the Debian packages that the checks use, runs `make ci`
 with the HOME it is given, and stops at once when the checkout or `/tmp` has
-less than 4 GB free. On 15 cores it passed in 8 min 10 s with an empty
-HOME in a clean checkout of c806bfb, beside another run. `make cluster-release` needs the repository's
+less than 4 GB free. On 15 cores it passed in 8 min 6 s with an empty
+HOME in a clean checkout of ebed968, alone on the machine (8 min 10 s at
+c806bfb, beside another run). `make cluster-release` needs the repository's
 history back to the base commit, and about 3 GB more under `build/base`.
 
 ## Layout of the repository
