@@ -28,8 +28,10 @@ are [runs/release-1.1.rst](runs/release-1.1.rst) and
 - The base with spare cells is commit 8d884c5, with the function of release
   1.1, signed off at both levels under the release bars from a clean clone.
 - `make signoff SIGNOFF_ARGS=--release` in a clean clone of c806bfb built the
-  tile, the base top in its own clone of 8d884c5 (equal to the signed-off
-  base by sha256 of its routed DEF) and the metal change from nothing, and
+  tile, the base top in its own clone of 8d884c5 (compared by sha256 of its
+  routed DEF with committed digests; the base run's own DEF was not kept, so
+  the digests are of a rebuild whose sign-off figures equal the base's
+  record to the last digit) and the metal change from nothing, and
   gave SIGNOFF PASS for `sw_tile` and for the changed `sw_cluster`, whose
   frozen check reports 0 changes against the base in base layers, ports,
   pins, pin order and outline. Every own check passed. `make handoff`,
