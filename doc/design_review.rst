@@ -416,9 +416,10 @@ requirement was eased.
        the signed-off base (DEF compared), and the testbench diff against
        release 1.1 in run record "Release 1.2"
      - closed: the release run of release 1.2 in a clean clone of c806bfb
-       rebuilt the base by its hash, equal to the signed-off base by the
-       sha256 of its routed DEF at both levels; a shallow clone stops with
-       the reason. The changes of ``tb/`` are listed in run record
+       rebuilt the base by its hash, equal by the sha256 of its routed DEF
+       at both levels to committed digests (of a rebuild whose sign-off
+       figures equal the base's record; the base run's own DEF was not
+       kept); a shallow clone stops with the reason. The changes of ``tb/`` are listed in run record
        "Release 1.2".
    * - R22
      - Spare flops on the chains before the tree is built have no clock
