@@ -4,8 +4,8 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE_EXE ?= eqcheck
 CLUSTER_THREADS ?= 4
 
-# synthesis with the tile as a black box: $(call cluster_synthesis,OUT_DIR,LOG,TILE_LIB)
-cluster_synthesis = CLUSTER_RTL="$(CLUSTER_RTL)" CLUSTER_SDC=$(CLUSTER_SDC) TILE_LIB=$(3) \
+# synthesis with the tile as a black box: $(call cluster_synthesis,OUT_DIR,LOG,TILE_LIB[,RTL])
+cluster_synthesis = CLUSTER_RTL="$(or $(4),$(CLUSTER_RTL))" CLUSTER_SDC=$(CLUSTER_SDC) TILE_LIB=$(3) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(CLUSTER_THREADS) \
 	$(SYNTHESIS_EXE) --run-record $(1)/run.json tools/synth_cluster.tcl $(1) > $(2) 2>&1
 

@@ -10,9 +10,9 @@ BENCH_SOURCES = rtl/common/sw_pkg.sv \
 	tb/cells/ICGx1_ASAP7_75t_R.sv \
 	tb/sw_ahb_master.sv \
 	tb/sw_cluster_tb.sv
-BENCH_RUNS = test=workload test=routes test=programs test=ahb test=backpressure,seed=1 \
+BENCH_RUNS = test=workload test=routes test=programs test=ahb test=backpressure,seed=1 test=random \
 	test=r1_read_latency test=r2_tokens test=r4_config_reset \
-	test=r5_fabric_reset test=r6_start_in_reset test=r7_bank_conflict test=ident
+	test=r5_fabric_reset test=r6_start_in_reset test=r7_bank_conflict
 BENCH_BINARY = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 # a run passes when it exits 0, its last line of its own is BENCH PASS and it
