@@ -57,13 +57,13 @@
       "+test=programs",
       "+test=ahb",
       "+test=backpressure +seed=1",
+      "+test=random",
       "+test=r1_read_latency",
       "+test=r2_tokens",
       "+test=r4_config_reset",
       "+test=r5_fabric_reset",
       "+test=r6_start_in_reset",
-      "+test=r7_bank_conflict",
-      "+test=ident"
+      "+test=r7_bank_conflict"
     ]
   },
   "spec": "doc/spec.rst",

@@ -123,7 +123,7 @@ $(ECO_BUILD)/eco.gds: $(ECO_BUILD)/eco.def $(ECO_BUILD)/klayout.lyt $(TILE_GDS)
 	mv $(@D)/eco_part.gds $@
 
 # tables of the change for its run record: spares, delay spares and nets routed
-ECO_RECORD_RUN ?= make cluster-release at $(shell git rev-parse --short HEAD)
+ECO_RECORD_RUN ?= make cluster-release
 
 $(ECO_BUILD)/change.rst: $(ECO_PATCH) $(ECO_BUILD)/eco_timing.rpt scripts/eco_record.py
 	python3 scripts/eco_record.py --patch $(ECO_PATCH) --timing $(ECO_BUILD)/eco_timing.rpt --run "$(ECO_RECORD_RUN)" --out $@
@@ -136,8 +136,8 @@ $(ECO_BUILD)/eco_layout.spef: $(ECO_BUILD)/eco.odb flow/sw_cluster/layout_spef.t
 	LAYOUT_DB=$(abspath $<) LAYOUT_SPEF=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call cluster_script,flow/sw_cluster/layout_spef.tcl,$(ECO_BUILD)/eco_layout_spef.log)
 
-# equivalence of the changed top, spares and scan chains included, with this
-# checkout's RTL, the tiles compared at their pins; the repair may take SLVT.
+# equivalence of the changed top, spares and scan chains included, with the
+# patched copy's RTL, the tiles compared at their pins; the repair may take SLVT.
 # The routed top is compared from a reset of both domains: from any start
 # state the checker found no relation between the registers, for the base's
 # routed top as well.
@@ -148,7 +148,8 @@ ECO_EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: cluster-eco-equiv
 
-$(ECO_EQUIV)/equiv.log: $(ECO_BUILD)/eco.v tools/cluster_eco_equiv.yaml $(CLUSTER_RTL)
+$(ECO_EQUIV)/equiv.log: CLUSTER_RTL := $(ECO_RTL)
+$(ECO_EQUIV)/equiv.log: $(ECO_BUILD)/eco.v tools/cluster_eco_equiv.yaml $(ECO_SOURCE)/applied.txt
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $< $(@D)/in/net.v
 	$(call cluster_equivalence,$(@D),$(ECO_EQUIV_LIBS),tools/cluster_eco_equiv.yaml) || { tail -n 5 $@; mv $@ $(@D)/equiv_failed.log; exit 1; }

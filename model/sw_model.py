@@ -46,14 +46,6 @@ REG_CONTROL = 0x20
 REG_BUDGET = 0x21
 REG_COMMAND = 0x22
 REG_STATUS = 0x23
-REG_IDENT = 0x3F
-
-# identification word of release 1.2, answered by the slave. The revision goes
-# up by one with every metal-only change, and these figures must follow it.
-IDENT_DESIGN_CODE = 0x5357
-IDENT_RELEASE = 0x12
-IDENT_METAL_REVISION = 0x00
-IDENT_WORD = (IDENT_DESIGN_CODE << 16) | (IDENT_RELEASE << 8) | IDENT_METAL_REVISION
 
 PROGRAM_FIELDS = ("base", "offset", "stride0", "stride1", "stride2", "count0", "count1", "count2")
 
@@ -79,14 +71,7 @@ def decode_error(haddr, write, hsize=2):
     if hsize != 2 or haddr & 3:
         return True
     index = (haddr >> 2) & 0x3F
-    if index == REG_IDENT:
-        return write
     return not mapped(index) or (write and index == REG_STATUS)
-
-
-def identification_read(haddr, write, hsize=2):
-    """Answered by the slave itself, with no ring word."""
-    return not decode_error(haddr, write, hsize) and (haddr >> 2) & 0x3F == REG_IDENT
 
 
 def mapped(index):
@@ -109,15 +94,6 @@ COUNT_TO_READ_ISSUE = 1
 AHB_OKAY_WAITS = 10
 AHB_DECODE_ERROR_WAITS = 1
 AHB_TILE_ERROR_WAITS = 11
-AHB_IDENT_WAITS = 1
-
-
-def ahb_waits(haddr, write, hsize, response):
-    if decode_error(haddr, write, hsize):
-        return AHB_DECODE_ERROR_WAITS
-    if identification_read(haddr, write, hsize):
-        return AHB_IDENT_WAITS
-    return AHB_OKAY_WAITS if response == OKAY else AHB_TILE_ERROR_WAITS
 
 
 def route_latency(tiles):
@@ -394,8 +370,6 @@ class Cluster:
         """One transfer as the slave answers it: (response, read data)."""
         if decode_error(haddr, write, hsize):
             return ERROR, 0
-        if identification_read(haddr, write, hsize):
-            return OKAY, IDENT_WORD
         tile = (haddr >> 8) & 7
         index = (haddr >> 2) & 0x3F
         if write:

@@ -5,17 +5,10 @@ patience = 3
 [vars]
 tile = "build/sw_tile/views"
 
-# The released top is the base commit's routed top with a metal-only change,
-# and the equivalence check compares it with this checkout's synthesis.
 [files]
 synth = "build/sw_cluster/synth/sw_cluster.v"
-def = "build/sw_cluster_eco/eco.def"
-gds = "build/sw_cluster_eco/eco.gds"
-
-[frozen]
-start = "build/base/checkout/build/sw_cluster/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes the top in metal only, on the spare cells of the signed-off base, so every cell, fill cell and pin of the base stays where it is"
+def = "build/sw_cluster/final.def"
+gds = "build/sw_cluster/results/asap7/sw_cluster/base/6_final.gds"
 
 [[macro]]
 name = "sw_tile"

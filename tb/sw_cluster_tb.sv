@@ -285,13 +285,9 @@ module sw_cluster_tb;
 
   int this_edge;
 
-  // hreadyout and hresp of every cycle, for the response of each transfer cycle by cycle
-  logic [1:0] cycle_response [int];
-
   always @(posedge clk) begin
     this_edge = edge_count + 1;
     sample_edge = this_edge;
-    cycle_response[this_edge - 1] = {hreadyout, hresp};
     for (int port = 0; port < PORTS; port++) begin
       if (check_enable && $isunknown({ingress_ready[port], egress_valid[port]}))
         fail($sformatf("%s ready or valid unknown", port_name(port)));
@@ -388,20 +384,6 @@ module sw_cluster_tb;
     return 32'((tile << 8) | (index << 2));
   endfunction
 
-  // hreadyout low until the last cycle, and hresp high in the last two cycles of an ERROR
-  function automatic void check_cycles(logic [31:0] address, int accept, logic expect_resp, int expect_waits);
-    logic [1:0] expected_response;
-    for (int cycle = accept; cycle <= accept + expect_waits; cycle++) begin
-      expected_response = {cycle == accept + expect_waits, expect_resp && cycle >= accept + expect_waits - 1};
-      if (cycle_response[cycle] !== expected_response) begin
-        fail($sformatf("AHB %h accepted at edge %0d: cycle %0d has hreadyout %b hresp %b, expected %b %b", address,
-                       accept, cycle, cycle_response[cycle][1], cycle_response[cycle][0], expected_response[1],
-                       expected_response[0]));
-        return;
-      end
-    end
-  endfunction
-
   task automatic check_access(logic [31:0] address, logic [2:0] size, logic write, logic [31:0] wdata,
                               logic expect_resp, int expect_waits, logic [31:0] expect_rdata, logic [31:0] mask);
     logic resp;
@@ -414,7 +396,6 @@ module sw_cluster_tb;
       fail($sformatf("AHB %s %h size %0d: expected %s %0d waits data %h, seen %s %0d waits data %h",
                      write ? "write" : "read", address, size, expect_resp ? "ERROR" : "OKAY", expect_waits,
                      expect_rdata & mask, resp ? "ERROR" : "OKAY", waits, rdata & mask));
-    check_cycles(address, accept, expect_resp, expect_waits);
   endtask
 
   task automatic poll_register(int tile, int index, logic [31:0] value, logic [31:0] mask, int tries);
@@ -616,12 +597,11 @@ module sw_cluster_tb;
     end
   endtask
 
-  // One-cycle hresetn pulse offset edges after a read (or a write) is accepted. It
-  // is abandoned, and the access behind it waits in its address phase and is taken
-  // at the release edge, while the abandoned ring word may still be in the tiles.
+  // One-cycle hresetn pulse offset edges after a read is accepted. The read is
+  // abandoned, and the access behind it waits in its address phase and is taken
+  // at the release edge, while the read's ring word may still be in the tiles.
   task automatic abandon_read(logic [31:0] read_address, int offset, int first_offset, int last_offset,
-                              logic [31:0] address, logic write, logic [31:0] data, logic [31:0] mask, int waits,
-                              logic abandoned_write, logic [31:0] abandoned_data);
+                              logic [31:0] address, logic write, logic [31:0] data, logic [31:0] mask, int waits);
     int accept_edge;
     int pulse_edge;
     accept_edge = edge_count + 1;
@@ -634,8 +614,8 @@ module sw_cluster_tb;
     u_ahb.beat_trans[0] = 2'd2;
     u_ahb.beat_addr[0] = read_address;
     u_ahb.beat_size[0] = 3'd2;
-    u_ahb.beat_write[0] = abandoned_write;
-    u_ahb.beat_wdata[0] = abandoned_data;
+    u_ahb.beat_write[0] = 1'b0;
+    u_ahb.beat_wdata[0] = 32'b0;
     u_ahb.beat_trans[1] = 2'd2;
     u_ahb.beat_addr[1] = address;
     u_ahb.beat_size[1] = 3'd2;
@@ -660,7 +640,6 @@ module sw_cluster_tb;
       fail($sformatf("AHB %s %h after a read abandoned at %0d: expected OKAY %0d waits data %h, seen %s %0d waits data %h",
                      write ? "write" : "read", address, offset, waits, data & mask,
                      u_ahb.beat_resp[1] ? "ERROR" : "OKAY", u_ahb.beat_waits[1], u_ahb.beat_rdata[1] & mask));
-    check_cycles(address, u_ahb.beat_accept[1], 1'b0, waits);
   endtask
 
   // Start command to one tile, accepted offset edges after the first edge that
@@ -826,8 +805,6 @@ module sw_cluster_tb;
     int waits;
     int burst_kind;
     int trans;
-    int abandoned_write;
-    logic [31:0] abandoned_data;
     logic [31:0] address;
     logic [31:0] data;
     logic [31:0] mask;
@@ -886,15 +863,13 @@ module sw_cluster_tb;
           end
           u_ahb.run_burst(count, 3'(burst_kind));
           align();
-          for (int beat = 0; beat < count; beat++) begin
+          for (int beat = 0; beat < count; beat++)
             if (u_ahb.beat_resp[beat] !== burst_resp[beat] || u_ahb.beat_waits[beat] != burst_waits[beat]
                 || (u_ahb.beat_rdata[beat] & burst_mask[beat]) !== burst_rdata[beat])
               fail($sformatf("burst beat %0d at %h: expected %s %0d waits data %h, seen %s %0d waits data %h", beat,
                              u_ahb.beat_addr[beat], burst_resp[beat] ? "ERROR" : "OKAY", burst_waits[beat],
                              burst_rdata[beat], u_ahb.beat_resp[beat] ? "ERROR" : "OKAY", u_ahb.beat_waits[beat],
                              u_ahb.beat_rdata[beat] & burst_mask[beat]));
-            check_cycles(u_ahb.beat_addr[beat], u_ahb.beat_accept[beat], burst_resp[beat], burst_waits[beat]);
-          end
         end
         "ignored", "unready": begin
           void'($sscanf(line, "%s %h %d %h %d", keyword, address, write, data, count));
@@ -923,12 +898,9 @@ module sw_cluster_tb;
           reset_in_traffic(pin, hold, first_offset, last_offset);
         end
         "abandon": begin
-          abandoned_write = 0;
-          abandoned_data = 32'b0;
-          void'($sscanf(line, "%s %h %d %d %d %h %d %h %h %d %d %h", keyword, data, offset, first_offset,
-                        last_offset, address, write, word, mask, waits, abandoned_write, abandoned_data));
-          abandon_read(data, offset, first_offset, last_offset, address, write[0], word[31:0], mask, waits,
-                       abandoned_write[0], abandoned_data);
+          void'($sscanf(line, "%s %h %d %d %d %h %d %h %h %d", keyword, data, offset, first_offset, last_offset,
+                        address, write, word, mask, waits));
+          abandon_read(data, offset, first_offset, last_offset, address, write[0], word[31:0], mask, waits);
         end
         "watchdog": begin
           void'($sscanf(line, "%s %d", keyword, value));

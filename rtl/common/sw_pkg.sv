@@ -48,12 +48,6 @@ package sw_pkg;
   localparam logic [5:0] REG_BUDGET = 6'h21;
   localparam logic [5:0] REG_COMMAND = 6'h22;
   localparam logic [5:0] REG_STATUS = 6'h23;
-  localparam logic [5:0] REG_IDENT = 6'h3F;
-
-  // identification word
-  localparam logic [15:0] IDENT_DESIGN_CODE = 16'h5357;
-  localparam logic [7:0] IDENT_RELEASE = 8'h12;
-  localparam logic [7:0] IDENT_METAL_REVISION = 8'h00;
 
   typedef struct packed {
     logic [9:0] count2;

@@ -41,13 +41,7 @@ module sw_ahb_slave (
 
   assign refused = hsize != 3'b010 || haddr[1:0] != 2'b00 || !mapped || (hwrite && index == sw_pkg::REG_STATUS);
 
-  // identification read, answered here without the ring
-  logic id_read;
-  logic id_pending;
-
-  assign id_read = !hwrite && hsize == 3'b010 && haddr[1:0] == 2'b00 && index == sw_pkg::REG_IDENT;
-
-  // hreadyout and hresp hold the state: idle 1 0, waiting 0 0, first error cycle 0 1, second 1 1
+  // hreadyout and hresp hold the state: idle 1 0, waiting on the ring 0 0, first error cycle 0 1, second 1 1
   logic issue;
   logic waiting;
   logic ring_return;
@@ -57,21 +51,16 @@ module sw_ahb_slave (
   // a word met in the cycle after the head is loaded can only be left over from before a reset
   assign ring_return = waiting && !issue && ring_in_valid;
 
-  // a pending identification read goes before ring_return, because a word left in the ring by a one-cycle hresetn can reach the tail while it waits
   always_ff @(posedge clk) begin
     if (!hresetn) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       issue <= 1'b0;
       ring_out_valid <= 1'b0;
-      id_pending <= 1'b0;
     end else begin
       if (accept) begin
         hreadyout <= 1'b0;
-        hresp <= refused && !id_read;
-      end else if (id_pending) begin
-        hreadyout <= 1'b1;
-        hresp <= 1'b0;
+        hresp <= refused;
       end else if (ring_return) begin
         hreadyout <= !ring_in_error;
         hresp <= ring_in_error;
@@ -81,7 +70,6 @@ module sw_ahb_slave (
       end
       issue <= accept && !refused;
       ring_out_valid <= issue;
-      id_pending <= accept && id_read;
     end
   end
 
@@ -98,12 +86,9 @@ module sw_ahb_slave (
     ring_out_data <= hwdata;
   end
 
-  // ring tail or identification word
+  // ring tail
   always_ff @(posedge clk) begin
-    if (id_pending)
-      hrdata <= {sw_pkg::IDENT_DESIGN_CODE, sw_pkg::IDENT_RELEASE, sw_pkg::IDENT_METAL_REVISION};
-    else
-      hrdata <= ring_in_data;
+    hrdata <= ring_in_data;
   end
 
 endmodule

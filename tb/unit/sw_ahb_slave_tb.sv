@@ -1,7 +1,6 @@
 module sw_ahb_slave_tb;
 
   localparam int TILES = sw_pkg::TILES;
-  localparam logic [31:0] IDENT_WORD = 32'h5357_1200;
 
   logic clk = 1'b0;
   logic hresetn = 1'b0;
@@ -146,35 +145,6 @@ module sw_ahb_slave_tb;
     check("okay after error", hreadyout && !hresp);
   endtask
 
-  // one wait state with hresp low in both cycles, and no ring word
-  task automatic access_ident(input int tile);
-    logic response;
-    logic [31:0] read_data;
-    int waits;
-    logic first_hresp;
-    int issued_before;
-    issued_before = issued;
-    transfer(1'b0, {3'(tile), 6'h3f, 2'b00}, 3'b010, '0, response, read_data, waits, first_hresp);
-    check("identification okay", !response && !first_hresp);
-    check($sformatf("identification wait states %0d", waits), waits == 1);
-    check($sformatf("identification word %h", read_data), read_data == IDENT_WORD);
-    repeat (12) @(negedge clk);
-    check("identification read issues nothing", issued == issued_before);
-  endtask
-
-  // a transfer accepted and left on the ring when the bus goes idle
-  task automatic leave_on_ring(input logic write, input int tile, input logic [5:0] index, input logic [31:0] data);
-    @(negedge clk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = {3'(tile), index, 2'b00};
-    hwrite = write;
-    @(negedge clk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwdata = data;
-  endtask
-
   // releases at the next falling edge, where the following transfer presents its address
   task automatic reset_for(input int cycles);
     @(negedge clk);
@@ -224,11 +194,8 @@ module sw_ahb_slave_tb;
     access_error(1'b0, {3'd1, 6'h0d, 2'b00}, 3'b010, 1);
     access_error(1'b0, {3'd1, 6'h0f, 2'b00}, 3'b010, 1);
     access_error(1'b0, {3'd1, 6'h24, 2'b00}, 3'b010, 1);
-    access_error(1'b0, {3'd1, 6'h3e, 2'b00}, 3'b010, 1);
+    access_error(1'b0, {3'd1, 6'h3f, 2'b00}, 3'b010, 1);
     access_error(1'b1, {3'd1, 6'h23, 2'b00}, 3'b010, 1);
-    access_error(1'b1, {3'd1, 6'h3f, 2'b00}, 3'b010, 1);
-    access_error(1'b0, {3'd1, 6'h3f, 2'b10}, 3'b010, 1);
-    access_error(1'b0, {3'd1, 6'h3f, 2'b00}, 3'b001, 1);
     access_error(1'b0, {3'd1, 6'h10, 2'b10}, 3'b010, 1);
     access_error(1'b0, {3'd1, 6'h10, 2'b01}, 3'b010, 1);
     access_error(1'b0, {3'd1, 6'h10, 2'b00}, 3'b001, 1);
@@ -236,41 +203,11 @@ module sw_ahb_slave_tb;
     access_error(1'b0, {3'd1, 6'h10, 2'b00}, 3'b110, 1);
     check("refused transfers issue nothing", issued == issued_before);
 
-    // the identification register in every tile window
-    for (int tile = 0; tile < TILES; tile++)
-      access_ident(tile);
-
-    // a ring read presented in the identification read's data cycle is accepted there
-    issued_before = issued;
-    @(negedge clk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = {3'd2, 6'h3f, 2'b00};
-    hwrite = 1'b0;
-    hsize = 3'b010;
-    @(negedge clk);
-    check("identification wait state", !hreadyout && !hresp);
-    haddr = {3'd7, 6'h21, 2'b00};
-    @(negedge clk);
-    check("identification data cycle", hreadyout && !hresp && hrdata == IDENT_WORD);
-    @(negedge clk);
-    check("accepted in identification data cycle", !hreadyout && !hresp);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    waits = 0;
-    while (!hreadyout) begin
-      waits++;
-      @(negedge clk);
-    end
-    check($sformatf("ring read behind identification read: %0d wait states", waits), waits == 10);
-    check("ring read behind identification read", !hresp && hrdata == 32'hcafe_f00d);
-    check("one ring word for two reads", issued == issued_before + 1);
-
     // a transfer presented in the second error cycle is accepted there
     @(negedge clk);
     hsel = 1'b1;
     htrans = 2'b10;
-    haddr = {3'd1, 6'h3e, 2'b00};
+    haddr = {3'd1, 6'h3f, 2'b00};
     hwrite = 1'b0;
     hsize = 3'b010;
     @(negedge clk);
@@ -327,37 +264,6 @@ module sw_ahb_slave_tb;
     repeat (6) @(negedge clk);
     reset_for(1);
     access_okay(1'b1, 0, 6'h21, 32'h1234_5678, '0);
-    access_okay(1'b0, 0, 6'h21, '0, 32'h1234_5678);
-
-    // the same with an identification read at the release, and again with a
-    // left-over word that carries the error bit
-    leave_on_ring(1'b0, 7, 6'h21, '0);
-    repeat (6) @(negedge clk);
-    reset_for(1);
-    access_ident(0);
-    tile_fabric_reset = 1'b1;
-    leave_on_ring(1'b1, 7, 6'h22, 32'h0000_0001);
-    repeat (6) @(negedge clk);
-    reset_for(1);
-    access_ident(0);
-    tile_fabric_reset = 1'b0;
-    access_okay(1'b0, 0, 6'h21, '0, 32'h1234_5678);
-
-    // an identification read in its wait state when hresetn falls is abandoned
-    @(negedge clk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = {3'd3, 6'h3f, 2'b00};
-    hwrite = 1'b0;
-    @(negedge clk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hresetn = 1'b0;
-    @(negedge clk);
-    check("identification read abandoned", hreadyout && !hresp);
-    hresetn = 1'b1;
-    @(negedge clk);
-    check("idle after the abandoned identification read", hreadyout && !hresp);
     access_okay(1'b0, 0, 6'h21, '0, 32'h1234_5678);
 
     repeat (4) @(negedge clk);
