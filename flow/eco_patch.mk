@@ -36,7 +36,13 @@ $(ECO_PATCH_DIR)/base.def: $(ECO_BASE_STAMP) flow/sw_cluster/write_def.tcl
 	LAYOUT_DB=$(abspath $(ECO_BASE)) LAYOUT_DEF=$(abspath $@) \
 		$(call cluster_script,flow/sw_cluster/write_def.tcl,$(ECO_PATCH_DIR)/base_def.log)
 
-$(ECO_PATCH): $(ECO_PATCH_DIR)/base.v $(ECO_PATCH_DIR)/base.def $(ECO_NEW_NETLIST) scripts/eco_patch.py $(ECO_BASE_PATCH)
+# the patch's settings, so that a new setting alone finds the patch again
+$(ECO_PATCH_DIR)/options.stamp: ECO_FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --value "$(ECO_KEEP_TIED)" --value "$(ECO_CRITICAL)" --value "$(ECO_PATCH_OPTIONS)" --value "$(ECO_LIBERTY)"
+
+$(ECO_PATCH): $(ECO_PATCH_DIR)/base.v $(ECO_PATCH_DIR)/base.def $(ECO_NEW_NETLIST) scripts/eco_patch.py $(ECO_BASE_PATCH) \
+    $(ECO_PATCH_DIR)/options.stamp
 	python3 scripts/eco_patch.py --base-netlist $(ECO_PATCH_DIR)/base.v --def $(ECO_PATCH_DIR)/base.def \
 		--new-netlist $(ECO_NEW_NETLIST) --liberty $(ECO_LIBERTY) --lef $(PLATFORM_DIR)/lef $(TILE_LEF) \
 		$(addprefix --keep-tied ,$(ECO_KEEP_TIED)) $(addprefix --critical ,$(ECO_CRITICAL)) $(addprefix --base-patch ,$(ECO_BASE_PATCH)) $(ECO_PATCH_OPTIONS) \

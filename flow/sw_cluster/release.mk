@@ -15,5 +15,5 @@ ECO_CRITICAL.01-identification := u_ahb.hresp u_ahb.hreadyout u_ahb.id_pending
 ECO_DEF_SHA256.01-identification := 29d9fd77dc57f0974430cceac9a2167f9ad05ff3c729fbb663b0042082862a1d
 
 # metal revision 1, a trial of a second change (tests/eco), not released
-ECO_KEEP_TIED.revision1 :=
+ECO_KEEP_TIED.revision1 := u_ahb.hrdata[0]
 ECO_CRITICAL.revision1 := u_ahb.hresp u_ahb.hreadyout u_ahb.id_pending
