@@ -420,7 +420,8 @@ requirement was eased.
        at both levels to committed digests (of a rebuild whose sign-off
        figures equal the base's record; the base run's own DEF was not
        kept); a shallow clone stops with the reason. The changes of ``tb/`` are listed in run record
-       "Release 1.2".
+       "Release 1.2". From release 1.2.1 the base is built in the
+       checkout itself and the change is a patch (R25).
    * - R22
      - Spare flops on the chains before the tree is built have no clock
        arrival, so the reordering of the chains by clock leaf stops on them.
@@ -465,3 +466,40 @@ requirement was eased.
 
 R24 was not raised by the review. The first run of the metal-only stage on
 the routed base found it.
+
+Review of release 1.2 as landed
+===============================
+
+Release 1.2 was read as it landed (commit c806bfb), without a run. One fault
+was found, and release 1.2.1 fixes it without changing the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R25
+     - A copy of c806bfb without its history (``git archive``, a shallow
+       clone) stops at the lookup of the base commit, so the released top
+       cannot be built from what integration is handed. The requirements
+       also give a change asked for as an ECO another form: the frozen
+       design's RTL and scripts stay so that make rebuilds its database,
+       the RTL and test change is a patch in ``eco/`` applied to a copy,
+       and the change has a sign-off configuration of its own with the same
+       limits, a ``[frozen]`` table and its own targets.
+     - medium
+     - Release 1.2.1: the base's function in ``rtl/``, ``tb/``, ``model/``
+       and ``tests/cases/``, the identification register as
+       ``eco/01-identification.patch`` applied to a copy, the base built in
+       the checkout, and sign-off configurations for the base top and the
+       changed top. No layout changes, and the three routed DEFs are
+       compared by sha256 with release 1.2's.
+     - a release run in an export without history, with SIGNOFF PASS for
+       ``sw_tile``, ``sw_cluster`` and ``sw_cluster_eco`` and the routed
+       DEFs equal to release 1.2's
+     - open until the release run of release 1.2.1

@@ -848,6 +848,14 @@ and are ignored on a write. A read of any mapped index returns OKAY. Index
 0x3F holds the identification register, which belongs to the slave and reads
 the same in every tile window.
 
+The identification register is the released function of release 1.2 and
+1.2.1. It is made in metal on the base of release 1.2, whose RTL in ``rtl/``
+has no identification register and treats index 0x3F as unmapped. The patch
+``eco/01-identification.patch`` adds it to a copy of the RTL and the
+testbench, and the cluster as released is that patched copy. Everything
+below that concerns index 0x3F or the identification word describes the
+patched design.
+
 .. list-table::
    :header-rows: 1
 
