@@ -502,4 +502,6 @@ was found, and release 1.2.1 fixes it without changing the layout.
      - a release run in an export without history, with SIGNOFF PASS for
        ``sw_tile``, ``sw_cluster`` and ``sw_cluster_eco`` and the routed
        DEFs equal to release 1.2's
-     - open until the release run of release 1.2.1
+     - closed: the release run of ef69594 in an export without history
+       gave SIGNOFF PASS for the three and the three digests
+       (runs/release-1.2.1.rst, section The release run)

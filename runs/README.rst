@@ -445,3 +445,30 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.2
+   * - release 1.2.1, from an export without history
+     - ef69594
+     - sw_tile, sw_cluster (the base top) and sw_cluster_eco (the metal
+       change from eco/01-identification.patch on the base's routed top)
+     - whole sign-off of the three under the release bars, SIGNOFF PASS;
+       the three routed DEFs equal to release 1.2's by sha256; own checks
+       on both tops, make handoff, make check-negative and make model pass
+     - +18.6 (base top +62.2)
+     - 0
+     - +5.5 (base top +4.6)
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2.1
+   * - metal revision 1 on release 1.2.1's changed top (trial, not a
+       release)
+     - e9159df, make eco-later-trial
+     - sw_cluster
+     - metal change routed (8 nets changed, 7 routed); the stage's own
+       timing only, sign-off not run
+     - +18.1 (the stage's own timing)
+     - 0
+     - +4.3 (the stage's own timing)
+     - not recorded
+     - 0
+     - 257,954 die
+     - release-1.2.1

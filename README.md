@@ -10,7 +10,7 @@ edge adapters and an AHB-Lite slave that loads routes and buffer programs into
 the tiles over a configuration ring. Routes and programs are static while a
 region runs, and tensors stream with valid and credit flow control.
 
-![Routed cluster of release 1.2: the spare-cell base with the identification register made in metal, eight tiles over the south strip](doc/layout.png)
+![Routed cluster of releases 1.2 and 1.2.1: the spare-cell base with the identification register made in metal, eight tiles over the south strip](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 cycle rules are in [doc/interface.rst](doc/interface.rst), and the notes for
@@ -18,59 +18,66 @@ chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2 is commit c806bfb. It adds spare cells to both levels and makes
-one functional change on them in metal only: an identification register at
-index 0x3F of every tile window, answered by the AHB-Lite slave. Release 1.1
-(commit 41ac351) and 1.0 stay buildable from their commits, and their records
-are [runs/release-1.1.rst](runs/release-1.1.rst) and
+Release 1.2.1 is commit ef69594. It has the function and the layout of
+release 1.2 (commit c806bfb), in the form that the requirements give a
+change asked for as an ECO: `rtl/`, `tb/`, `model/` and `tests/cases/` hold
+the frozen design of the spare-cell base, and the identification register
+at index 0x3F of every tile window, with its tests, is the patch
+`eco/01-identification.patch`, which make applies to a copy under `build/`.
+The build reads no history, so an export of the commit builds the release.
+Releases 1.2 (c806bfb), 1.1 (41ac351) and 1.0 stay buildable from their
+commits in a full clone, and their records are
+[runs/release-1.2.rst](runs/release-1.2.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst) and
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
-- The base with spare cells is commit 8d884c5, with the function of release
-  1.1, signed off at both levels under the release bars from a clean clone.
-- `make signoff SIGNOFF_ARGS=--release` in a clean clone of c806bfb built the
-  tile, the base top in its own clone of 8d884c5 (compared by sha256 of its
-  routed DEF with committed digests; the base run's own DEF was not kept, so
-  the digests are of a rebuild whose sign-off figures equal the base's
-  record to the last digit) and the metal change from nothing, and
-  gave SIGNOFF PASS for `sw_tile` and for the changed `sw_cluster`, whose
-  frozen check reports 0 changes against the base in base layers, ports,
-  pins, pin order and outline. Every own check passed. `make handoff`,
+- `make signoff SIGNOFF_ARGS=--release` in a folder made by `git archive`
+  of ef69594, with no `.git` and an empty build folder, built the
+  tile, the base top and the changed top from nothing and gave SIGNOFF PASS
+  for `sw_tile`, for the base top (`sw_cluster`) and for the changed top
+  (`sw_cluster_eco`, with its frozen check against the base and its own
+  goals), in 3 h 7 min on 15 cores. The three routed DEFs are byte for
+  byte those of release 1.2 by sha256, and each sign-off figure compared in
+  the record equals release 1.2's. Every own check passed on both tops, and `make handoff`,
   `make check-negative` and `make model` passed on the same build. The
-  record is [runs/release-1.2.rst](runs/release-1.2.rst).
-- The identification register's bench run `+test=ident` passes at both
-  levels and fails on the RTL of release 1.1; coverage stays at 100% of lines
-  and branches and every drawn mutant is caught at both levels.
-- A later metal change can take release 1.2 as its base
-  (`CLUSTER_BASE_KIND=change`); the change to metal revision 1 was made that
-  way as a trial (2 spares, 7 nets, frozen check 0 cells added), and is not
-  part of the release.
+  record is [runs/release-1.2.1.rst](runs/release-1.2.1.rst).
+- The identification register's bench run `+test=ident` passes on the
+  patched copy. The base's bench runs the twelve runs of release 1.1.
+- A later metal change is a further patch in `eco/`, made on the routed
+  change before it. The change to metal revision 1 was made that way as a
+  trial (`make eco-later-trial`: 2 spares, 7 nets routed, 0 router
+  violations), and is not part of the release.
 
 Closed: the full-size RTL and its twelve-run testbench, with 100% line and
-branch coverage and every mutant caught at both levels, the identification
-register and its run included; the Murphi models of the link protocol and
-the hop pipeline; both levels placed, routed and streamed to GDS on the
-designed floorplan, within the outline goals, with spare cells at both
-levels; the top's clock structure, a trunk to the tile pins and a register
-tree balanced against the tile's insertion delay; a routed repair stage that
-routes only what it changed and times its own routing; threshold recovery in
-the routed tile; the whole sign-off of both levels of the base and of release
-1.2; the metal change of the top, made by script on the base's spare cells
+branch coverage and every mutant caught at both levels and on the change;
+the Murphi models of the link protocol and the hop pipeline; both levels
+placed, routed and streamed to GDS on the designed floorplan, within the
+outline goals, with spare cells at both levels; the top's clock structure, a
+trunk to the tile pins and a register tree balanced against the tile's
+insertion delay; a routed repair stage that routes only what it changed and
+times its own routing; threshold recovery in the routed tile; the whole
+sign-off of the tile, the base top and the changed top; the metal change of
+the top, made by script on the base's spare cells from a patch in `eco/`
 with only its own nets routed, frozen against the base and proved equal to
-the new RTL by sign-off and, from a reset, by the equivalence tool (`make
-cluster-eco-equiv`); the project's own checks of the floorplan, targets,
-scan chains, four-state run and flat timing, each with its negative test;
-design review findings R1 to R24, and C1 and C2 of the review of the clock
-structure as built (doc/design_review.rst); the hand-off views built and
-read back by `make handoff`, on the changed top.
+the patched RTL by sign-off and, from a reset, by the equivalence tool
+(`make cluster-eco-equiv`); the project's own checks of the floorplan,
+targets, scan chains, four-state run and flat timing on both tops, each with
+its negative test; design review findings R1 to R25, and C1 and C2 of the
+review of the clock structure as built (doc/design_review.rst); the
+hand-off views built and read back by `make handoff`, on the changed top;
+the form of a change asked for as an ECO, listed for decision at release
+1.2: the change is a patch in `eco/` applied to a copy, with a sign-off
+configuration of its own, and the base is built in the checkout.
 
 Open, with nothing in `signoff/pending`:
 
 - The top's hold cells miss the aim of fewer than 1,000: 1,056 in the base
-  and in release 1.2, of which 641 are delay cells that the port budgets need
-  (889 at release 1.1). The register tree that the builder makes moves with
-  small placement changes, and the lead of the top's registers then differs
-  between SS and FF by 15 to 45 ps against 4 ps at release 1.1. Three kinds
-  of attempt are recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
+  and in the changed top, of which 641 are delay cells that the port budgets
+  need (889 at release 1.1). The register tree that the builder makes moves
+  with small placement changes, and the lead of the top's registers then
+  differs between SS and FF by 15 to 45 ps against 4 ps at release 1.1.
+  Three kinds of attempt are recorded in
+  [runs/release-1.2.rst](runs/release-1.2.rst).
 - The change was first tried on the placed base, whose timing proved about
   75 ps optimistic against the routed change; the routed change is the
   measure.
@@ -87,53 +94,51 @@ Open, with nothing in `signoff/pending`:
   10 um. The draw holds 144 of the 153 spare cells on the changed nets and
   3,426 of their 4,074 route points; the data group that holds the
   selections of `hrdata[2]` and `hrdata[4]` and a select buffer (three cells
-  of the change) lies outside it. Three more draws (`--seed 1` to `3`)
-  were clean; the four hold 1,212 distinct windows, and none holds that
-  group.
+  of the change) lies outside it. The release run of 1.2.1 drew the same
+  windows. Three more draws (`--seed 1` to `3`) of release 1.2's top were
+  clean; the four hold 1,212 distinct windows, and none holds that group.
 - The equivalence tool gives no answer on the routed top from an arbitrary
   start state, for the base and the changed top alike; it proves the changed
   top from a reset of both domains.
 - The patch engine proves its cones with ABC; the equivalence tool was not
   tried for that step.
-- The requirements describe a metal-only change as a patch in `eco/`
-  applied to a copy of the frozen RTL with its own sign-off configuration.
-  This release keeps the new function in `rtl/` and `tb/` and rebuilds the
-  base from its commit by hash, with the `[frozen]` table in the top's
-  sign-off configuration (review finding R21).
+- Chains of more than two metal changes have not been run.
 
 ## Targets and results
 
-Figures of release 1.2, from its release run at commit c806bfb (`make
-signoff SIGNOFF_ARGS=--release` and the commands after it in a clean clone)
-unless the run column names another. The tile of release 1.2 is the base's,
-the same DEF byte for byte. The base's figures and those of release 1.1 are
-in [runs/release-1.2.rst](runs/release-1.2.rst).
+Figures of release 1.2.1, the changed top's unless the base top is named,
+from its release run at commit ef69594 (`make signoff SIGNOFF_ARGS=--release`
+and the commands after it, in an export of the commit) unless the run column
+names another. Every figure equals release 1.2's at c806bfb, as the three
+routed DEFs do. The tile is the base's, the same DEF byte for byte. The base
+top's figures are in [runs/release-1.2.1.rst](runs/release-1.2.1.rst), and
+those of release 1.1 in [runs/release-1.2.rst](runs/release-1.2.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +10.3 ps at SS, hold +8.2 ps at FF; top: setup +18.6 ps at SS, hold +5.5 ps at FF; flat: setup +18.5 ps at SS, hold +5.6 ps at FF on both levels' sign-off extractions | sign-off of each level, flat timing of the run, at c806bfb |
-| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; top +0.95 ns at SS | sign-off at c806bfb |
-| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 556 with the identification flop; all 140 flush, 741 spare flops left out | `make scan` and `scripts/check_floorplan.py` in the run at c806bfb |
-| south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster at c806bfb |
-| AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster at c806bfb |
-| port registers against the mean clock arrival | 50 ps | tile 27.5 ps, top 13.9 ps at SS | sign-off clocks check at c806bfb |
-| SLVT share | at most 35% of cells | tile 3.1%, top 0.7%, all levels 2.8% | `scripts/check_targets.py` at c806bfb |
-| tile utilization | 46% at the start | 45.87% at the floorplan, 48.38% routed | `scripts/check_targets.py` at c806bfb |
-| channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` at c806bfb |
-| routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check at c806bfb |
-| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.179% worst rail; top: 1.90% worst rail | sign-off ir check at c806bfb |
-| outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check at c806bfb |
-| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,045 | sign-off size check at c806bfb |
+| fabric clock, func, 30 ps setup and 8 ps hold uncertainty, 5% OCV | 1.000 ns | tile: setup +10.3 ps at SS, hold +8.2 ps at FF; top: setup +18.6 ps at SS, hold +5.5 ps at FF (base top +62.2 and +4.6 ps); flat: setup +18.5 ps at SS, hold +5.6 ps at FF on both levels' sign-off extractions | sign-off of each level, flat timing of the run, at ef69594 |
+| scan shift, own mode | 10 ns | tile: setup +4.67 ns at SS; top +0.95 ns at SS | sign-off at ef69594 |
+| scan chains | at most 600 flops, none crossing a tile | tile 16 chains of 432 to 445, top 12 of 544 to 556 with the identification flop; all 140 flush, 741 spare flops left out | `make scan` and `scripts/check_floorplan.py` in the run at ef69594 |
+| south-edge channels | input 350 ps, output 400 ps | met at every corner in both modes | sign-off of sw_cluster at ef69594 |
+| AHB-Lite | 550 ps each way | met at every corner in both modes | sign-off of sw_cluster at ef69594 |
+| port registers against the mean clock arrival | 50 ps | tile 27.5 ps, top 13.9 ps at SS | sign-off clocks check at ef69594 |
+| SLVT share | at most 35% of cells | tile 3.1%, top 0.7%, all levels 2.8% | `scripts/check_targets.py` at ef69594 |
+| tile utilization | 46% at the start | 45.87% at the floorplan, 48.38% routed | `scripts/check_targets.py` at ef69594 |
+| channels between tiles | at most 12 um | 12.000 um, all ten | `scripts/check_floorplan.py` at ef69594 |
+| routing layers | tile to M6, top to M7, power M8 and M9 | tile: no signal above M6; top: no signal above M7, supply on M8 and M9 | sign-off routing check at ef69594 |
+| static IR drop | 0.5% tile, 2.5% top (3% per rail) | tile: 0.179% worst rail; top: 1.90% worst rail | sign-off ir check at ef69594 |
+| outline | goals of 23,500 um2 tile, 259,000 um2 top | tile 23,412 um2, top 257,954 um2 | sign-off goals check at ef69594 |
+| cells (synthesized) | 52,000 tile, 28,000 top | tile 24,144, top 21,045 | sign-off size check at ef69594 |
 | hold cells in the top | fewer than 1,000 | missed: 1,056, 415 from the repair and 641 delay cells on the data inputs and `hresetn` (889 at release 1.1); the change uses 5 spare delay cells besides | `make cluster-cell-report` on the base of 8d884c5 |
 | buffer read latency | address to data 1 cycle, read to local input at most 4 | 1 and 3 cycles, checked at the egress edge ([runs/memory-change.rst](runs/memory-change.rst)) | bench `r1_read_latency` |
-| edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload`, sign-off at c806bfb |
-| slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload`, sign-off at c806bfb |
-| read cycle at SS | positive slack | 521.0 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py`, at c806bfb |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage check at c806bfb |
-| power, workload | none stated | tile 21.94 mW (6.83 mW in the macros, 2.085 mW of leakage); cluster 190.72 mW | sign-off power check at c806bfb |
-| spare cells | about 1.5% of each level's placed cells | tile 451 of 30,288 (1.5%), all free; top 617 of 30,959 (2.0%, 1.5% on the grid), 555 free | `flow/common/spares.tcl` at 8d884c5, the change's patch at c806bfb |
-| metal-only change | no cell added, removed, moved or resized, fill unchanged | frozen: 0 changes in base layers, ports, pins, pin order and outline, 0 removed, resized or moved, `cells_added` 2 (two TIEHI spares that had no connection in the base); 125 nets routed; equivalent to the new RTL's synthesis | sign-off frozen and equiv checks at c806bfb |
-| identification register | read OKAY with one wait state, write ERROR | run `+test=ident` passes at both levels, fails on the RTL of release 1.1 | sign-off bench check at c806bfb |
+| edge throughput | 64 GB/s each way | 64.0 GB/s in, 64.0 GB/s out | bench `workload`, sign-off at ef69594 |
+| slowest configured output | 1.0 vector per cycle | 1.0 | bench `workload`, sign-off at ef69594 |
+| read cycle at SS | positive slack | 521.0 to 572.2 ps (estimate) | `make handoff`, `scripts/bank_map.py`, at ef69594 |
+| coverage | 90% lines and branches | 100% and 100% at both levels, base and changed top | sign-off coverage check at ef69594 |
+| power, workload | none stated | tile 21.94 mW (6.83 mW in the macros, 2.085 mW of leakage); cluster 190.72 mW | sign-off power check at ef69594 |
+| spare cells | about 1.5% of each level's placed cells | tile 451 of 30,288 (1.5%), all free; top 617 of 30,959 (2.0%, 1.5% on the grid), 555 free | `flow/common/spares.tcl` at 8d884c5, the change's patch at c806bfb, the same routed top at ef69594 |
+| metal-only change | no cell added, removed, moved or resized, fill unchanged | frozen: 0 changes in base layers, ports, pins, pin order and outline, 0 removed, resized or moved, `cells_added` 2 (two TIEHI spares that had no connection in the base); 125 nets routed; placement frozen too; equivalent to the patched copy's synthesis; goals of 0 removed, resized and moved and at most 150 nets rerouted met | sign-off frozen, equiv and goals checks of sw_cluster_eco at ef69594 |
+| identification register | read OKAY with one wait state, write ERROR | run `+test=ident` passes on the patched copy; it failed on the RTL of release 1.1 | sign-off bench check of sw_cluster_eco at ef69594; the failing run at release 1.2 |
 
 The tile's planned size was 26,000 cells. The first synthesis gave 21,896 at
 `INPUT_DEPTH` 4 and 23,775 at 5, so the buffers hold five entries and the
@@ -185,29 +190,31 @@ The project needs these tools on the path:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with mutants at both levels, the tile flow through global placement with its gate checks and equivalence, the early constraint checks of both levels, and the floorplan check with its negative cases (`.ci/run` calls it) |
+| `make ci` | the test command: function checks with mutants of the tile, the base top and the changed top (on the patched copy), the patch step's negative cases, the tile flow through global placement with its gate checks and equivalence, the early constraint checks of both levels, and the floorplan check with its negative cases (`.ci/run` calls it) |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the Murphi models of the link protocol and the hop pipeline |
-| `make all` | the released cluster: the tile from RTL to GDS, and the top as the base's routed top with the metal-only change (`make cluster-release`) |
-| `make cluster-release` | the base rebuilt by `make cluster-base` in a clone at `CLUSTER_BASE_COMMIT` (set in `flow/sw_cluster/base.mk` with the kind of base and the sha256 of its routed DEF), the tile and the base compared with the signed-off ones, and the change for this checkout's RTL made on the base's spare cells in `build/sw_cluster_eco` |
-| `make cluster` | a new layout of the top from its synthesis, as for a new base |
-| `make cluster-eco-equiv` | the changed top's routed netlist, spares and scan included, proved equal to this checkout's RTL from a reset of both domains by the equivalence tool |
-| `make signoff` | the tile and the released top from a clean checkout, sign-off of each, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
-| `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks (flat timing reads the tile flow's and the change's netlists and extractions, and within `make signoff` those of both levels' sign-off) |
+| `make all` | the released cluster (`make cluster-release`): the tile and the base top from the frozen design in `rtl/`, both compared by sha256 of their routed DEFs with the digests in `flow/sw_cluster/release.mk`, then the patches of `eco/` applied to a copy in `build/sw_cluster_eco/src`, the copy synthesized and the change made in metal on the base's routed database, its DEF compared with its digest too |
+| `make cluster` | the base top alone, a new layout from the synthesis of `rtl/` |
+| `make eco-source`, `make eco-synth` | the patched copy, and its synthesis; a patch that does not apply exactly stops with the file and hunk |
+| `make eco-later-trial` | a later change as a further patch (`tests/eco/revision1.patch`, metal revision 1) made on the released change, in `build/sw_cluster_eco_later`; a trial, not a release |
+| `make cluster-eco-equiv` | the changed top's routed netlist, spares and scan included, proved equal to the patched copy's RTL from a reset of both domains by the equivalence tool |
+| `make signoff` | the tile, the base top and the changed top from a clean checkout, sign-off of each (`signoff/sw_tile.toml`, `signoff/sw_cluster.toml`, `signoff/sw_cluster_eco.toml`, the two tops side by side), and the project's own checks on both tops; `SIGNOFF_ARGS=--release` applies the release bars and `--record` renews the record in a run of its own |
+| `make own-checks` | floorplan, targets, scan shift, four-state and flat timing checks, on the base top and again on the changed top (`build/checks_eco`); flat timing reads the tile flow's and the top's netlists and extractions, and within `make signoff` those of the sign-off runs |
 | `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the released top at each corner |
 | `make cluster-cell-report`, `cluster-power-report`, `tile-cell-report`, `tile-power-report` | placed cells by kind, and workload power at TT split into clock, hold cells and the rest, on a routed build |
-| `make check-negative` | each own check on a damaged input, which it must fail |
+| `make check-negative` | each own check on a damaged input, which it must fail, the patch engine's and the patch step's negative cases among them |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the Liberty model's port arcs against the routed top at three corners in `liberty_check.rst` |
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a larger disk.
 
-`.ci/run` installs the Debian packages that the checks use, runs `make ci`
-with the HOME it is given, and stops at once when the checkout or `/tmp` has
-less than 4 GB free. On 15 cores it passed in 8 min 6 s with an empty
-HOME in a clean checkout of ebed968, alone on the machine (8 min 10 s at
-c806bfb, beside another run). `make cluster-release` needs the repository's
-history back to the base commit, and about 3 GB more under `build/base`.
+`.ci/run` installs the Debian packages that the checks use (GNU patch
+among them), runs `make ci` with the HOME it is given, and stops at once
+when the checkout or `/tmp` has less than 4 GB free. On 15 cores it passed
+in 13 min 40 s with an empty HOME in a clean clone of c95ad86, beside two
+sign-off runs of 8 threads; it has three function checks since release
+1.2.1 (8 min 6 s with two, alone on the machine, at ebed968). No step of the
+build reads the repository's history, and an export of a commit builds it.
 
 ## Layout of the repository
 
@@ -216,7 +223,8 @@ history back to the base commit, and about 3 GB more under `build/base`.
 | `rtl/` | SystemVerilog, one module per file (`common`, `tile`, `top`) |
 | `tb/` | the cluster testbench, the macro's simulation model, scan and four-state benches |
 | `model/` | the Python reference model, the case generator and the Murphi models |
-| `tests/` | generated test cases and the negative tests of the own checks |
+| `eco/` | the metal-only changes, each a patch of `rtl/`, `tb/`, `model/` and `tests/cases/`, applied in name order to a copy |
+| `tests/` | generated test cases, the negative tests of the own checks, and the later-change trial patch (`tests/eco`) |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, views and hand-off scripts |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and open items |
