@@ -219,6 +219,10 @@ Before the release run
        negative cases
      - 13 min 40 s, beside two sign-off runs of 8 threads
 
+After the release run, ``.ci/run`` with an empty HOME in a clean clone of
+59e8652 (the record of this run, with the files of ef69594 but for
+documents) passed in 17 min 58 s, alone on the machine.
+
 Not run and open
 ----------------
 
