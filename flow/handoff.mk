@@ -16,18 +16,19 @@ HANDOFF_TILE_VIEWS := build/sw_tile/views
 HANDOFF_TILE_MODELS := sw_tile.lef $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).lib)
 HANDOFF_TILE_COPIES := sw_tile.v $(foreach corner,$(HANDOFF_CORNERS),sw_tile_$(corner).spef)
 HANDOFF_BANK_MAP_DOC := doc/bank_map.rst
-HANDOFF_LIBERTY_PORTS := ingress2_vector_data[77] ingress1_vector_valid egress1_vector_ready \
-	egress3_vector_data[5] egress0_vector_valid ingress1_vector_ready \
-	ingress0_scalar_data[3] ingress1_scalar_valid egress1_scalar_ready \
-	egress2_scalar_data[9] egress0_scalar_valid ingress1_scalar_ready \
+
+# Every valid and ready input is compared, a sample of the other ports beside
+# them. The session fails the check when an input that is not listed reaches a
+# full adder, because the model leaves out the adders' carry-to-sum arcs.
+HANDOFF_CHANNELS := $(foreach k,0 1 2 3,$(foreach network,vector scalar,$(k)_$(network)))
+HANDOFF_LIBERTY_PORTS := $(foreach channel,$(HANDOFF_CHANNELS),ingress$(channel)_valid egress$(channel)_ready) \
+	ingress2_vector_data[77] egress3_vector_data[5] egress0_vector_valid ingress1_vector_ready \
+	ingress0_scalar_data[3] egress2_scalar_data[9] egress0_scalar_valid ingress1_scalar_ready \
 	haddr[7] hwrite hresetn hresp hrdata[16] hreadyout
 HANDOFF_LIBERTY_TOLERANCE := 2.0
 
-# Ports listed here are compared but not held to the tolerance, and the check
-# fails when one of them no longer needs it. The model leaves out the
-# carry-to-sum arcs inside full adders; in the layout of release 1.0 that put
-# ingress1_scalar_valid 16.6 ps out at SS, and in release 1.1 no compared port
-# needs the waiver.
+# ports compared but not held to the tolerance; the check fails when one of
+# them no longer needs it
 HANDOFF_LIBERTY_WAIVED :=
 
 # The flows' own targets come first. With HANDOFF_FLOW empty the views are

@@ -212,9 +212,15 @@ def model_value(library, pins, units, clock, port, arc, transition, routed):
 
 def routed_values(path, ports):
     found = {}
+    adders = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
+            if fields[0] == "adder_ports":
+                if adders is not None or len(fields) != 3 or not fields[1].isdigit():
+                    raise CheckError(f"{path} line {number}: cannot parse '{line.strip()}'")
+                adders = (int(fields[1]), tuple(name for name in fields[2].split(",") if name))
+                continue
             if len(fields) == 2 and fields[1] == "missing":
                 raise CheckError(f"{path}: the database has no port {fields[0]}")
             if len(fields) == 4 and fields[3] == "none":
@@ -237,7 +243,12 @@ def routed_values(path, ports):
             for transition in ("rise", "fall"):
                 if (port, arc, transition) not in found:
                     raise CheckError(f"{path}: no {ARCS[arc][3]} arc of {port} ({transition})")
-    return found
+    if adders is None:
+        raise CheckError(f"{path}: no list of the ports whose paths pass a full adder")
+    for port in adders[1]:
+        if port not in ports:
+            raise CheckError(f"{path}: {port} has a path through a full adder but is not compared")
+    return found, adders
 
 
 def table(rows, title):
@@ -252,7 +263,7 @@ def table(rows, title):
 def compare(corner, model_path, routed_path, arguments):
     library, pins = model_pins(model_path, arguments.cell)
     units = library_units(library)
-    routed = routed_values(routed_path, arguments.ports)
+    routed, adders = routed_values(routed_path, arguments.ports)
     rows = []
     for port in arguments.ports:
         for (name, arc, transition), values in routed.items():
@@ -263,7 +274,7 @@ def compare(corner, model_path, routed_path, arguments):
             rows.append({"port": port, "arc": f"{ARCS[arc][3]}, {transition}", "model": model,
                          "routed": values["value"], "difference": difference, "load": values["load"],
                          "slew": values["slew"], "clock_slew": values["clock_slew"]})
-    return rows
+    return rows, adders
 
 
 def main():
@@ -282,6 +293,7 @@ def main():
     if os.path.exists(arguments.rst):
         os.remove(arguments.rst)
     results = {}
+    adders = {}
     try:
         for port in arguments.waive:
             if port not in arguments.ports:
@@ -289,7 +301,9 @@ def main():
         for corner, model_path, routed_path in arguments.corner:
             if corner in results:
                 raise CheckError(f"corner {corner} is given twice")
-            results[corner] = compare(corner, model_path, routed_path, arguments)
+            results[corner], adders[corner] = compare(corner, model_path, routed_path, arguments)
+        if len(set(adders.values())) != 1:
+            raise CheckError("the corners' sessions found different ports through full adders")
     except (CheckError, OSError) as error:
         sys.exit(f"LIBERTY CHECK FAIL: {error}")
 
@@ -321,6 +335,10 @@ def main():
         "clock edge at the clk pin.",
         "",
     ]
+    adder_cells, adder_ports = next(iter(adders.values()))
+    lines += [f"The routed top has {adder_cells} full adders, and {len(adder_ports)} ports have a path through "
+              f"one of them ({', '.join(f'``{port}``' for port in adder_ports) or 'none'}). "
+              "Each of these ports is compared.", ""]
     for corner, rows in results.items():
         cells = [[f"``{row['port']}``", row["arc"], f"{row['model']:.1f}", f"{row['routed']:.1f}",
                   f"{row['difference']:+.1f}"] for row in rows]

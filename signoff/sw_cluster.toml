@@ -256,5 +256,8 @@ sources.VSS = [
 
 [[allow]]
 what = "unread_input"
-names = ["haddr*", "hburst*", "hprot*", "hmastlock", "htrans[0]"]
+names = ["haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+         "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]",
+         "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+         "hburst*", "hprot*", "hmastlock", "htrans[0]"]
 reason = "the slave decodes haddr[10:0] alone, tells a transfer from IDLE and BUSY by htrans[1] alone, and ignores hburst, hprot and hmastlock, as the interface specification states; hsel selects the window"

@@ -79,6 +79,20 @@ def drop_line(text, port, arc):
     return "".join(kept)
 
 
+def adder_line(text, change):
+    lines = text.splitlines(keepends=True)
+    found = [number for number, line in enumerate(lines) if line.startswith("adder_ports\t")]
+    if len(found) != 1:
+        raise RuntimeError(f"{len(found)} adder lines")
+    fields = lines[found[0]].rstrip("\n").split("\t")
+    if change is None:
+        del lines[found[0]]
+    else:
+        fields[2] = ",".join(filter(None, fields[2].split(",") + [change]))
+        lines[found[0]] = "\t".join(fields) + "\n"
+    return "".join(lines)
+
+
 def write(name, text):
     path = os.path.join(OUT, name)
     with open(path, "w") as handle:
@@ -120,6 +134,10 @@ def main():
          "haddr[7] setup, rise differs by", ()),
         ("routed hold line missing", "routed", lambda: drop_line(slow_routed, "hwrite", "hold"),
          "no hold arc of hwrite", ()),
+        ("port through an adder left out", "routed", lambda: adder_line(slow_routed, "hsel"),
+         "hsel has a path through a full adder but is not compared", ()),
+        ("list of ports through adders missing", "routed", lambda: adder_line(slow_routed, None),
+         "no list of the ports whose paths pass a full adder", ()),
         ("waiver of a port that agrees", "none", lambda: None,
          "hresp is waived but every arc of it is within", ("hresp",)),
     ]

@@ -77,51 +77,72 @@ read_sdc $view_sdc
 file delete $view_sdc
 source $platform/setRC.tcl
 
+# Every arc is taken over all paths of the port, because the worst slack
+# need not lie on the worst arc once reconvergence credit differs by
+# register. Inputs get setup and hold from the pin to the register with its
+# check, less or plus the capture clock from the clk pin. Outputs get the
+# latest and earliest arrival after the clock edge at the clk pin.
+proc port_arcs {name direction transition delay} {
+  set side [dict get {input from output to} $direction]
+  set ends [find_timing_paths -${transition}_$side [get_ports $name] -path_delay $delay \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set largest [expr {$direction eq "input" || $delay eq "max"}]
+  set worst {}
+  foreach end $ends {
+    if {$direction eq "input"} {
+      set start {}
+      foreach point [get_property $end points] {
+        if {[get_full_name [get_property $point pin]] eq $name} {
+          set start [sta::time_ui_sta [get_property $point arrival]]
+          break
+        }
+      }
+      if {$start eq ""} {
+        error "the path from $name does not pass its own pin"
+      }
+      set data [expr {[$end data_arrival_time] - $start}]
+      if {$delay eq "max"} {
+        set value [expr {$data + [$end margin] - [$end target_clk_delay]}]
+      } else {
+        set value [expr {[$end target_clk_delay] + [$end margin] - $data}]
+      }
+      set other [get_full_name [get_property $end endpoint]]
+    } else {
+      set value [$end data_arrival_time]
+      set other [get_full_name [get_property $end startpoint]]
+    }
+    set value [expr {$value * 1e12}]
+    if {$worst eq "" || ($largest && $value > [lindex $worst 0]) || (!$largest && $value < [lindex $worst 0])} {
+      set worst [list $value $other]
+    }
+  }
+  return $worst
+}
+
+# ports whose paths pass a full adder
+set adders [get_cells -quiet -filter "ref_name =~ FA*"]
+set adder_ports {}
+foreach port [get_ports -filter "direction == input"] {
+  foreach cell [get_fanout -from $port -only_cells -flat] {
+    if {[string match FA* [get_property $cell ref_name]]} {
+      lappend adder_ports [get_full_name $port]
+      break
+    }
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  foreach cell [get_fanin -to $port -only_cells -flat] {
+    if {[string match FA* [get_property $cell ref_name]]} {
+      lappend adder_ports [get_full_name $port]
+      break
+    }
+  }
+}
+set adder_ports [lsort -dictionary $adder_ports]
+
 # routed top's port arcs
 if {[info exists ::env(PORT_TIMING_RESULTS)]} {
   read_spef $::env(LAYOUT_SPEF)
-
-  # Every arc is taken over all paths of the port, because the worst slack
-  # need not lie on the worst arc once reconvergence credit differs by
-  # register. Inputs get setup and hold from the pin to the register with its
-  # check, less or plus the capture clock from the clk pin. Outputs get the
-  # latest and earliest arrival after the clock edge at the clk pin.
-  proc port_arcs {name direction transition delay} {
-    set side [dict get {input from output to} $direction]
-    set ends [find_timing_paths -${transition}_$side [get_ports $name] -path_delay $delay \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set largest [expr {$direction eq "input" || $delay eq "max"}]
-    set worst {}
-    foreach end $ends {
-      if {$direction eq "input"} {
-        set start {}
-        foreach point [get_property $end points] {
-          if {[get_full_name [get_property $point pin]] eq $name} {
-            set start [sta::time_ui_sta [get_property $point arrival]]
-            break
-          }
-        }
-        if {$start eq ""} {
-          error "the path from $name does not pass its own pin"
-        }
-        set data [expr {[$end data_arrival_time] - $start}]
-        if {$delay eq "max"} {
-          set value [expr {$data + [$end margin] - [$end target_clk_delay]}]
-        } else {
-          set value [expr {[$end target_clk_delay] + [$end margin] - $data}]
-        }
-        set other [get_full_name [get_property $end endpoint]]
-      } else {
-        set value [$end data_arrival_time]
-        set other [get_full_name [get_property $end startpoint]]
-      }
-      set value [expr {$value * 1e12}]
-      if {$worst eq "" || ($largest && $value > [lindex $worst 0]) || (!$largest && $value < [lindex $worst 0])} {
-        set worst [list $value $other]
-      }
-    }
-    return $worst
-  }
 
   proc slew {pin transition delay} {
     format %.3f [expr {[sta::time_ui_sta [get_property $pin actual_${transition}_transition_$delay]] * 1e12}]
@@ -132,6 +153,8 @@ if {[info exists ::env(PORT_TIMING_RESULTS)]} {
     error "expected one clock pin, found [llength $clock_port]"
   }
   set results [open $::env(PORT_TIMING_RESULTS) w]
+  puts $results [join [list adder_ports [llength $adders] [join $adder_ports ,]] \t]
+
   foreach name $::env(PORT_TIMING_PORTS) {
     set port [get_ports -quiet $name]
     if {![llength $port]} {
@@ -163,6 +186,37 @@ if {[info exists ::env(PORT_TIMING_RESULTS)]} {
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/sw_cluster_$corner.spef
+
+# The model writer leaves the adders' carry-to-sum arcs (CON to SN) out of
+# its setup arcs, though not out of its hold arcs. Each setup arc of a port
+# through an adder is timed with and without them, and the model's table is
+# raised by the difference further down.
+set adder_share {}
+foreach name $adder_ports {
+  if {[get_property [get_ports $name] direction] ne "input"} {
+    error "the model cannot take the carry-to-sum arcs on the path of output $name"
+  }
+  foreach transition {rise fall} {
+    dict set adder_share $name setup $transition [lindex [port_arcs $name input $transition max] 0]
+  }
+}
+if {[llength $adders]} {
+  set_disable_timing -from CON -to SN $adders
+}
+foreach name $adder_ports {
+  foreach transition {rise fall} {
+    set full [dict get $adder_share $name setup $transition]
+    set cut [lindex [port_arcs $name input $transition max] 0]
+    if {$full eq "" || $cut eq ""} {
+      error "no timed path for the setup arc of $name ($transition)"
+    }
+    dict set adder_share $name setup $transition [expr {max(0.0, $full - $cut)}]
+    puts [format "carry to sum: %s setup %s %+.2f ps" $name $transition [expr {$full - $cut}]]
+  }
+}
+if {[llength $adders]} {
+  unset_disable_timing -from CON -to SN $adders
+}
 write_timing_model -library_name sw_cluster_$corner $view_dir/sw_cluster_$corner.lib
 
 # The model writer puts the derates on the setup, hold, pulse width and period
@@ -215,12 +269,14 @@ close $model
 set out {}
 set group {}
 set depth 0
+set pin {}
 foreach line $text {
   if {$depth == 0} {
     if {![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
       if {[regexp {^(\s*)comment\s*:} $line -> indent]} {
-        set line "${indent}comment : \"every arc carries the derates of the cluster's sign-off, early on min arcs and late on max arcs\";"
+        set line "${indent}comment : \"every arc carries the derates of the cluster's sign-off, early on min arcs and late on max arcs, and the setup arcs of inputs through full adders carry the adders' carry-to-sum arcs\";"
       }
+      regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
       lappend out $line
       continue
     }
@@ -235,6 +291,7 @@ foreach line $text {
   # one whole timing group
   set body [join $group \n]
   set factor {}
+  set arc {}
   if {[regexp {timing_type\s*:\s*(\w+)} $body -> type]} {
     switch -- $type {
       min_clock_tree_path { set factor $early }
@@ -242,7 +299,26 @@ foreach line $text {
       rising_edge - falling_edge {
         set factor [expr {[regexp {sdf_cond\s*:} $body] ? $early : $late}]
       }
+      setup_rising { set arc setup }
     }
+  }
+  if {$arc ne "" && [dict exists $adder_share $pin $arc]} {
+    set table {}
+    foreach entry $group {
+      if {[regexp {^\s*(rise|fall)_constraint\s*\(} $entry -> table]} {
+        lappend out $entry
+        continue
+      }
+      if {$table ne "" && [regexp {^\s*(values\s*\()?\"} $entry]} {
+        set share [dict get $adder_share $pin $arc $table]
+        set raised [regsub -all {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $entry "\[format %.2f \[expr {\\0 + $share}\]\]"]
+        set entry [subst -nobackslashes -novariables $raised]
+      } elseif {[regexp {^\s*\}} $entry]} {
+        set table {}
+      }
+      lappend out $entry
+    }
+    continue
   }
   if {$factor eq ""} {
     lappend out {*}$group
