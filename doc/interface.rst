@@ -369,7 +369,7 @@ the receiver sets its credit output from a register for one cycle.
    * - Receiver
      - Depth
    * - mesh input (vector and scalar), tile south input from an ingress adapter
-     - ``INPUT_DEPTH`` (4)
+     - ``INPUT_DEPTH`` (5)
    * - egress adapter buffer
      - ``INPUT_DEPTH``
    * - switch local vector input (fed by the tensor buffer)
@@ -381,9 +381,8 @@ the receiver sets its credit output from a register for one cycle.
    * - start queue (fed by the switch's local scalar output)
      - ``INPUT_DEPTH``
 
-``INPUT_DEPTH`` is 4. It may become 5 after the first synthesis, and every
-cycle number here holds for both. With a depth of at least 4 a link carries one
-word in every cycle.
+``INPUT_DEPTH`` is 5. With a depth of at least 4 a link carries one word in
+every cycle.
 
 
 Switch
@@ -512,18 +511,19 @@ Issue rules
 A write issues at an edge when all of these hold in the cycle before it:
 
 * the tile is not in fabric reset,
-* ``write_run`` is 1 and the write program is not done,
+* ``write_run`` is 1,
 * the write buffer holds a word,
-* for the first access of a pass, no completion token is waiting and the fill
-  count is below 2.
+* for the first access of a pass, the write program is not done, no
+  completion token is waiting and the fill count is below 2.
 
 A read issues at an edge when all of these hold in the cycle before it:
 
 * the tile is not in fabric reset,
-* ``read_run`` is 1 and the read program is not done,
+* ``read_run`` is 1,
 * the read credit counter (8 after a fabric reset) is above zero,
-* for the first access of a pass, the fill count is above 0 when
-  ``fill_enable`` is 1, and a start is pending when ``read_on_start`` is 1,
+* for the first access of a pass, the read program is not done, the fill
+  count is above 0 when ``fill_enable`` is 1, and a start is pending when
+  ``read_on_start`` is 1,
 * no write issues to the same bank at the same edge.
 
 A write issues at most one word and a read at most one word per edge. The
@@ -565,18 +565,19 @@ The fill count runs from 0 to 2 and is visible in the status register.
   Clearing ``fill_enable`` sets the count to 0 at the next edge.
 * While ``fill_enable`` is 1 the count rises by one at the edge at which the
   last write of a pass issues, and falls by one at the edge at which the last
-  read of a pass issues, unless it is already 0. Both at one edge leave it
-  unchanged.
+  read of a pass issues, unless it is already 0. Both at one edge leave the
+  count unchanged, except that a count of 0 becomes 1.
 
 Budgets
 -------
 
 Each program has a 16-bit pass budget, with 0 for no limit. A program is done
-while its budget is nonzero and its pass count is at or above the budget, and a
-done program issues nothing. Pass counts are cleared only by a fabric reset or
-a clear, so a program that reached its budget stays done until one of them or a
-budget write that lifts the condition. A budget written at or below the pass count in
-mid-pass stops the program where it stands.
+while its budget is nonzero and its pass count is at or above the budget. A
+done program begins no new pass, and a pass that has begun runs to its end, so
+the done bit can read 1 while that pass finishes. A budget written at edge X
+is used for issues from X+2. Pass counts are cleared only by a fabric reset or
+a clear, so a program that reached its budget stays done until one of them or
+a budget write that lifts the condition.
 
 Run bits
 --------
@@ -629,9 +630,10 @@ with the pass count after the increment, so the first token carries 1. The
 count is taken at W, so a token that waits through a clear keeps it. The next
 write pass cannot begin while the token waits. With tokens enabled the first
 write of the next pass issues at W+2 at the earliest, and with tokens disabled
-at W+1. Clearing ``token_enable`` discards a token that has not been sent, and
-the write program then no longer waits for it. With ``token_enable`` at 0 no
-token is sent and the write program never waits on the scalar network.
+at W+1. Clearing ``token_enable`` at edge X discards an unsent token at X+1,
+so the next write pass can begin at X+2 at the earliest. While
+``token_enable`` is 0 no token is sent and the write program never waits on
+the scalar network.
 
 
 Configuration ring
@@ -1102,8 +1104,9 @@ Where requests meet
      - Used from the next edge, as under Switch.
    * - program write between passes
      - Used in full by a pass whose first access issues at least two edges
-       after the register write. Programs should be written while the run
-       bit is 0.
+       after the register write. A pass whose first access issues at the edge
+       after the write follows the rules for a write in mid-pass. Programs
+       should be written while the run bit is 0.
    * - program write in mid-pass
      - The rest of the pass follows the generator's running sums. A new count
        is used at the next comparison, and a count below the loop's present
@@ -1114,10 +1117,11 @@ Where requests meet
    * - control write during traffic
      - Used for issues from the next edge. Run bits pause and resume,
        ``fill_enable`` at 0 clears the fill count, ``token_enable`` at 0
-       discards an unsent token, ``read_on_start`` is checked at the first
-       access of each read pass.
+       discards an unsent token as under Completion tokens, and
+       ``read_on_start`` is checked at the first access of each read pass.
    * - budget write during traffic
-     - The done condition follows the new budget from the next edge.
+     - The new budget is used for issues from A+4+t, two edges after the
+       tile's ring edge. A pass that has begun runs to its end.
    * - status read while counts change
      - Returns the values in the cycle before the tile's ring edge.
    * - AHB error causes
@@ -1133,7 +1137,7 @@ Where requests meet
    * - egress ready held low
      - Words wait in the egress adapter and then in the tiles. None is lost.
    * - last write and last read of a pass at one edge
-     - Fill count unchanged.
+     - Fill count unchanged, except that a count of 0 becomes 1.
    * - ``rst_n`` alone in mid-traffic
      - As under Resets. Configuration kept, datapath empty.
    * - ``hresetn`` alone in mid-traffic

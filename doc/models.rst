@@ -145,7 +145,7 @@ The models fixed these points, which the RTL and the testbench must follow:
 #. A word does not reach a full input buffer, even at an edge at which the head leaves, because the credit for a freed entry returns two edges later. The input buffers therefore need no write-when-full path.
 #. The input head leaves when every output that selects it has a count above 0. An output whose route is none does not hold the head back.
 #. A route write takes effect at the edge after the write. A departure at the write edge uses the old routes. An added output starts with the next word to leave, and the words already in a removed output's register and downstream buffer are still delivered.
-#. The egress buffer raises its credit when its head moves into the egress pin register, not when the pins transfer it. The egress pin register therefore lies outside the credit loop, and with egress ready low the egress side holds ``INPUT_DEPTH`` + 1 words.
+#. The egress buffer raises its credit when its head leaves the buffer, not when the pins transfer it. The registers after the buffer therefore lie outside the credit loop. With egress ready low the design's egress side holds ``INPUT_DEPTH`` + 2 words, in the buffer, the skid register and the pin register. The model has no skid register, so there it holds ``INPUT_DEPTH`` + 1.
 #. Ingress ready is low during reset and rises at the first edge after release. The skid buffer registers ready as occupancy after the edge below 2, which keeps one word per cycle with two entries.
 #. An input that no output selects keeps its words. The ingress then accepts ``INPUT_DEPTH`` + 2 words (six at depth 4) and holds ready low. A side run of ``hop.m`` with both routes none and deadlock detection off confirmed the count, and the configuration is left out of ``make model`` because deadlock detection reports that stall.
 #. In ``link.m`` the credits in flight are a count, because messages there have no cycle timing and two words can leave before a credit is counted. ``hop.m`` has the one-bit credit register.
@@ -173,7 +173,7 @@ Counterexamples and tests
      - east route removed and added in mid-stream: words in flight delivered, an added output starting with the next word
    * - none found
      - egress stall
-     - egress ready low for long stretches: ``INPUT_DEPTH`` + 1 words held on the egress side, order kept
+     - egress ready low for long stretches: ``INPUT_DEPTH`` + 2 words held on the egress side, order kept
    * - none found
      - first cycle after reset
      - ingress valid held high through fabric reset release: ready low in reset, first accept at the second edge
@@ -205,4 +205,4 @@ Each check was seen to fail on a deliberately broken copy of its model:
 What the models leave out
 -------------------------
 
-Neither model has buffer pointers. Buffers are kept as arrays that shift on a read, so the read and write pointers of the RTL and their wrap are left to the testbench. Only one input is modelled, because inputs do not compete for an output in this fabric. The scalar network is not modelled separately, since it uses the same protocol. Fabric and configuration resets in mid-traffic are not modelled, and all units leave reset together. The configuration with both routes none, the unconnected cluster edges (credit tied low) and the tensor buffer's read pipeline and local ports are left out. The link model stays at ``DEPTH`` 2 and six words, and the pipeline model uses tags modulo 8, which would miss a loss of eight consecutive words.
+Neither model has buffer pointers. Buffers are kept as arrays that shift on a read, so the read and write pointers of the RTL and their wrap are left to the testbench. Only one input is modelled, because inputs do not compete for an output in this fabric. The scalar network is not modelled separately, since it uses the same protocol. The egress adapter's skid register is left out, so the pin register loads straight from the egress buffer. Fabric and configuration resets in mid-traffic are not modelled, and all units leave reset together. The configuration with both routes none, the unconnected cluster edges (credit tied low) and the tensor buffer's read pipeline and local ports are left out. The link model stays at ``DEPTH`` 2 and six words, and the pipeline model uses tags modulo 8, which would miss a loss of eight consecutive words.

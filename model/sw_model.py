@@ -491,9 +491,11 @@ class Cluster:
         return progress
 
     def _write_may_issue(self, tile):
-        if not tile.flag(CONTROL_WRITE_RUN) or tile.write_done() or not tile.write_buffer:
+        if not tile.flag(CONTROL_WRITE_RUN) or not tile.write_buffer:
             return False
         if tile.write_position == 0:
+            if tile.write_done():
+                return False
             if tile.flag(CONTROL_FILL_ENABLE) and tile.fill >= 2:
                 return False
             if tile.token is not None:
@@ -523,9 +525,11 @@ class Cluster:
         return progress
 
     def _read_may_issue(self, tile):
-        if not tile.flag(CONTROL_READ_RUN) or tile.read_done() or not tile.room(VECTOR, LOCAL):
+        if not tile.flag(CONTROL_READ_RUN) or not tile.room(VECTOR, LOCAL):
             return False
         if tile.read_position == 0:
+            if tile.read_done():
+                return False
             if tile.flag(CONTROL_FILL_ENABLE) and tile.fill <= 0:
                 return False
             if tile.flag(CONTROL_READ_ON_START) and tile.pending <= 0:

@@ -472,3 +472,8 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.2.1
+
+A run that built no layout has a record and no row. The interface checks of
+release 1.2.1 (interface-checks) are bench runs of the released RTL with a
+probe, which decided the interface specification's text on budgets, the fill
+count, program writes and completion tokens.
