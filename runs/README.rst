@@ -472,6 +472,20 @@ violation count. A record follows for each run that decided something.
      - 0
      - 257,954 die
      - release-1.2.1
+   * - hand-off model on every valid and ready input, haddr[31:11]
+       listed bit by bit
+     - d28ca7b, in an export
+     - sw_tile, sw_cluster and sw_cluster_eco
+     - whole sign-off of the three, SIGNOFF PASS; the three routed DEFs equal
+       to release 1.2.1's; make handoff (LIBERTY CHECK PASS, 360 arcs) and
+       make check-negative pass
+     - +18.6 (base top +62.2)
+     - 0
+     - +5.5 (base top +4.6)
+     - not recorded
+     - 0
+     - 257,954 die
+     - handoff-liberty
 
 A run that built no layout has a record and no row. The interface checks of
 release 1.2.1 (interface-checks) are bench runs of the released RTL with a

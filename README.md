@@ -43,6 +43,15 @@ commits in a full clone, and their records are
   record is [runs/release-1.2.1.rst](runs/release-1.2.1.rst).
 - The identification register's bench run `+test=ident` passes on the
   patched copy. The base's bench runs the twelve runs of release 1.1.
+- After the release, the hand-off's comparison of the timing model with the
+  routed top holds every valid and ready input and every port through a
+  full adder, the model's setup arcs through adders carry the carry-to-sum
+  share that the model writer leaves out, and the unread-input allowance of
+  both tops names `haddr[31:11]` bit by bit. `make signoff`, `make handoff`
+  and `make check-negative` in an export of d28ca7b gave SIGNOFF PASS for
+  the three configurations on the same three routed DEFs, LIBERTY CHECK
+  PASS on 360 arcs within 1.0 ps, and every negative case as expected
+  ([runs/handoff-liberty.rst](runs/handoff-liberty.rst)).
 - A later metal change is a further patch in `eco/`, made on the routed
   change before it. The change to metal revision 1 was made that way as a
   trial (`make eco-later-trial`: 2 spares, 7 nets routed, 0 router
@@ -64,7 +73,9 @@ the patched RTL by sign-off and, from a reset, by the equivalence tool
 targets, scan chains, four-state run and flat timing on both tops, each with
 its negative test; design review findings R1 to R25, and C1 and C2 of the
 review of the clock structure as built (doc/design_review.rst); the
-hand-off views built and read back by `make handoff`, on the changed top;
+hand-off views built and read back by `make handoff`, on the changed top,
+with the timing model within 2.0 ps of the routed top on every valid and
+ready input and every port through a full adder;
 the form of a change asked for as an ECO, listed for decision at release
 1.2: the change is a patch in `eco/` applied to a copy, with a sign-off
 configuration of its own, and the base is built in the checkout.
@@ -103,6 +114,15 @@ Open, with nothing in `signoff/pending`:
 - The patch engine proves its cones with ABC; the equivalence tool was not
   tried for that step.
 - Chains of more than two metal changes have not been run.
+- The model's setup arcs through full adders are raised by one figure for
+  the whole table, measured with ideal edges; at other slews the raise is an
+  estimate.
+- No run of the bench exercises a budget written in mid-pass or one edge
+  before a pass, the fill count at 0 with a write pass and a read pass
+  ending together, a program write one edge before a pass, or `token_enable`
+  cleared while a token waits. The interface specification's statements of
+  these cases rest on bench runs with a probe outside the twelve
+  ([runs/interface-checks.rst](runs/interface-checks.rst)).
 
 ## Targets and results
 
@@ -110,7 +130,8 @@ Figures of release 1.2.1, the changed top's unless the base top is named,
 from its release run at commit ef69594 (`make signoff SIGNOFF_ARGS=--release`
 and the commands after it, in an export of the commit) unless the run column
 names another. Every figure equals release 1.2's at c806bfb, as the three
-routed DEFs do. The tile is the base's, the same DEF byte for byte. The base
+routed DEFs do, and the sign-off run at d28ca7b gave the same slack, power,
+cell, wire and port skew figures on the same DEFs. The tile is the base's, the same DEF byte for byte. The base
 top's figures are in [runs/release-1.2.1.rst](runs/release-1.2.1.rst), and
 those of release 1.1 in [runs/release-1.2.rst](runs/release-1.2.rst).
 
@@ -203,7 +224,7 @@ The project needs these tools on the path:
 | `make cluster-clock-report` | clock arrival and hold-path skew by unit and hold cells by the ends they join, on the released top at each corner |
 | `make cluster-cell-report`, `cluster-power-report`, `tile-cell-report`, `tile-power-report` | placed cells by kind, and workload power at TT split into clock, hold cells and the rest, on a routed build |
 | `make check-negative` | each own check on a damaged input, which it must fail, the patch engine's and the patch step's negative cases among them |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the Liberty model's port arcs against the routed top at three corners in `liberty_check.rst` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin order and bank map in `build/handoff`, each read back, and the Liberty model's arcs on 30 ports, every valid and ready input and every port through a full adder among them, against the routed top at three corners in `liberty_check.rst` |
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a larger disk.
