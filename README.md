@@ -232,9 +232,9 @@ a link to a larger disk.
 `.ci/run` installs the Debian packages that the checks use (GNU patch
 among them), runs `make ci` with the HOME it is given, and stops at once
 when the checkout or `/tmp` has less than 4 GB free. On 15 cores it passed
-in 17 min 58 s with an empty HOME in a clean clone of 59e8652, alone on the
-machine, and in 13 min 40 s in a clean clone of c95ad86, beside two sign-off
-runs of 8 threads; it has three function checks since release 1.2.1 (8 min
+in 10 min 42 s with an empty HOME in a clean clone of b5c4eca, alone on the
+machine. Earlier clean clones passed in 17 min 58 s at 59e8652, also alone,
+and in 13 min 40 s at c95ad86, beside two sign-off runs of 8 threads; it has three function checks since release 1.2.1 (8 min
 6 s with two, alone on the machine, at ebed968). No step of the
 build reads the repository's history, and an export of a commit builds it.
 
